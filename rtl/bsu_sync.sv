@@ -1,0 +1,23 @@
+// ------------------------------------------------------------------
+// bsu_sync.sv : two-flop level synchronizer
+// ------------------------------------------------------------------
+
+// No reset on purpose: the flops must keep following the other domain
+// while their own domain is in reset, so that handshakes recover.
+module bsu_sync (
+    input  logic clk,
+    input  logic data_in,
+    output logic data_out
+);
+
+    logic stage1_q;
+    logic stage2_q;
+
+    always_ff @(posedge clk) begin
+        stage1_q <= data_in;
+        stage2_q <= stage1_q;
+    end
+
+    assign data_out = stage2_q;
+
+endmodule
