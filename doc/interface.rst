@@ -64,17 +64,21 @@ Address   Name         Type  Default   Contents
 0x02      GATE         RW    0x0100    range gate, in range units
 0x03      THRESH       RW    0x0040    [11:0] bloom threshold, in intensity units
 0x04      COMMAND      W     0x0000    [0] commit, [1] kernel write, [2] snapshot; reads 0
-0x05      STATUS       R/W1C 0x0006    see below
-0x06      KADDR        RW    0x0000    [7:0] kernel word address {table, bin, column}
+0x05      STATUS       R/W1C 0x000E    see below
+0x06      KADDR        RW    none      [7:0] kernel word address {table, bin, column}
 0x08      CNT_EARLY    R     0x0000    pixels dropped as early (snapshot)
 0x09      CNT_LONG     R     0x0000    pixels dropped as long (snapshot)
 0x0A      CNT_SEEDS    R     0x0000    seeds found (snapshot)
 0x0B      CNT_BLOOM    R     0x0000    returns marked as bloom (snapshot)
 0x10-1E   EDGE0-14     RW    see text  range bin edges
-0x20-2F   KDATA0-15    RW    0x0000    kernel taps 0 to 15 of the staged column
+0x20-2F   KDATA0-15    RW    none      kernel taps 0 to 15 of the staged column
 ========  ===========  ====  ========  ===============================================
 
 EDGEi defaults to (i + 1) * 4096, so the default bins split the range evenly.
+KADDR and KDATA are staging registers without a reset. They are undefined at
+power-up and keep their values through a ring reset. Right after a ring reset
+the commit_idle bit of STATUS falls for as long as the answering commit of
+section 6.3 of the specification is in flight.
 
 The bits of STATUS are listed below. Writing 1 to an overrun bit clears it.
 
@@ -134,8 +138,8 @@ Words after a ring reset, before an idle cycle  Neither forwarded nor decoded.
 Ring reset during a pending commit or kernel    The request is cleared. A request the core has seen
 write                                           completes from the unreset hand-over register. The
                                                 hand-over stays busy until the acknowledge falls.
-Core reset during a pending kernel write        The core sees the request again after its reset and
-                                                writes the column again, then acknowledges.
+Core reset during a pending kernel write        The column is written once or twice, always with the
+                                                same data, and the request is acknowledged once.
 Core reset with uncommitted register writes     The answering commit carries the last commit since the
                                                 ring's reset, or the defaults, never the uncommitted
                                                 values.

@@ -462,6 +462,8 @@ ring.
   copies the snapshot into its counter registers.
 - Configured: the core sets this flag when it applies a commit, and clears it
   on a core reset. Its ring-domain copy is the ready bit of STATUS.
+- Received: the core sets this flag when it takes a commit into its pending
+  register, and clears it on a core reset (section 6.3).
 
 The ring drops its request when it sees the acknowledge, and the core drops
 the acknowledge when it sees the request fall. A hand-over is idle when both
@@ -476,9 +478,13 @@ edges. Seeds use the settings active when their column started, and the
 correction of output column c uses the enable, gate and threshold active when
 column c started, four columns earlier.
 
-When the ring sees the configured flag low, and it has not answered since
-it last saw the flag high, it answers with a commit as soon as the commit
-hand-over is idle. The answer carries the last commit since the ring's own
+The core also keeps a received flag, which it sets when it takes a commit
+into its pending register and clears on a core reset. When the ring sees the
+configured flag low, and either it has not answered since it last saw the
+flag high or it sees the received flag low after its answer was taken, it
+answers with a commit as soon as the commit hand-over is idle. The second
+condition covers a core reset that falls between the answer's arrival and the
+column start that would apply it. The answer carries the last commit since the ring's own
 reset, which the hand-over register still holds. If there has been no
 commit since the ring's reset, it carries the register defaults. The core
 therefore resumes with the last committed settings, never with settings that

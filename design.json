@@ -1,0 +1,49 @@
+{
+  "top": "bsu",
+  "files": [
+    "rtl/bsu_clock_gate.sv",
+    "rtl/bsu_sync.sv",
+    "rtl/bsu_reset_sync.sv",
+    "rtl/bsu_bank_ram.sv",
+    "rtl/bsu_kernel_ram.sv",
+    "rtl/bsu_raw_ram.sv",
+    "rtl/bsu_adder.sv",
+    "rtl/bsu_pulse_delay.sv",
+    "rtl/bsu_status_counter.sv",
+    "rtl/bsu_handshake_source.sv",
+    "rtl/bsu_handshake_sink.sv",
+    "rtl/bsu_input.sv",
+    "rtl/bsu_seed_detect.sv",
+    "rtl/bsu_raw_ring.sv",
+    "rtl/bsu_correction.sv",
+    "rtl/bsu_scheduler.sv",
+    "rtl/bsu_kernel_store.sv",
+    "rtl/bsu_lane.sv",
+    "rtl/bsu_lane_array.sv",
+    "rtl/bsu_rotation.sv",
+    "rtl/bsu_bank.sv",
+    "rtl/bsu_bank_array.sv",
+    "rtl/bsu_ring_node.sv",
+    "rtl/bsu_ring_registers.sv",
+    "rtl/bsu_control_core.sv",
+    "rtl/bsu_control.sv",
+    "rtl/bsu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk",      "period_ns": 0.8138, "target_ns": 0.8138},
+    {"port": "ring_clk", "period_ns": 10,     "target_ns": 10}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": ["fakeregfile_128x64", "fakeram_256x64", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": null,
+  "goal": {"figure": "bench_cycles_per_pixel", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
