@@ -25,7 +25,9 @@ streams are valid-only, without back-pressure. Every pixel leaves exactly
 four columns after it arrived, so the output has the input's spacing.
 
 The block is one flat level, ``bsu``, with top module ``bsu``. Its size is set
-by the parameter ``LANES`` (16 or 8). Control is a 16-bit register ring at
+by the parameter ``LANES``, which is 8 in this implementation. The first
+synthesis gave 49,888 cells at 8 lanes and 62,411 at 16, against a planned
+51,000, so 8 lanes were chosen. The RTL also builds at 16 lanes. Control is a 16-bit register ring at
 100 MHz, which also loads the kernel tables.
 
 1.1 Main figures
@@ -45,8 +47,8 @@ Range bins                         16
 Kernel profile                     7 columns by 15 rows of 16-bit taps
 Prediction window                  16 columns
 Raw delay                          4 columns
-Lanes (``LANES``)                  16 (8 accepted)
-Kernel reads per seed              7 (14 at 8 lanes)
+Lanes (``LANES``)                  8 (16 also supported)
+Kernel reads per seed              14 (7 at 16 lanes)
 Update latency                     9 cycles, kernel read to bank write
 Pixel latency                      48 cycles, (c+4, r) in to (c, r) out
 SRAM macros                        24

@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module bsu #(
-    parameter int LANES = 16
+    parameter int LANES = 8
 ) (
     input  logic        clk,
     input  logic        rst_n,

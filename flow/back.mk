@@ -1,0 +1,86 @@
+# ------------------------------------------------------------------
+# back.mk : clock tree, routing, ECO and layout views of the BSU
+# ------------------------------------------------------------------
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+STAGE_SETUP  = $(ROOT)/flow/setup.tcl $(wildcard $(ROOT)/constraints/*.sdc)
+
+# Every stage but the GDS runs in its own OpenROAD session, with its log
+# beside its database.
+define stage
+	$(OPENROAD) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || (tail -30 $(BUILD)/$(1).log; exit 1)
+endef
+
+.PHONY: cts route eco finish gds layout-image
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(ROOT)/flow/cts.tcl $(STAGE_SETUP)
+	$(call stage,cts)
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+route: $(BUILD)/routed.odb
+
+$(BUILD)/routed.odb: $(BUILD)/cts.odb $(ROOT)/flow/route.tcl $(STAGE_SETUP)
+	$(call stage,route)
+
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.odb: $(BUILD)/routed.odb $(ROOT)/flow/eco.tcl $(STAGE_SETUP)
+	$(call stage,eco)
+
+# ------------------------------------------------------------------
+# Final database, DEF, netlist and GDS
+# ------------------------------------------------------------------
+
+finish: $(BUILD)/final.odb
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/eco.odb $(ROOT)/flow/finish.tcl $(STAGE_SETUP)
+	$(call stage,finish)
+
+gds: $(BUILD)/final.gds
+
+# KLayout finds the LEF files relative to the DEF's folder, so the
+# technology file is written into that folder. Without it the stream loses
+# its vias with only a warning.
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template      $< \
+		--output        $@ \
+		--reference-dir $(BUILD) \
+		--lef-files \
+			$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+			$(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+			$(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# No fakeram or fakeregfile macro ships a layout. They stay empty cells of
+# the stream, which the merge allows by name.
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
+	cd $(BUILD) && GDS_ALLOW_EMPTY='fake.*' klayout -zz \
+		-rd design_name=bsu \
+		-rd in_def=final.def \
+		-rd in_files="$(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)" \
+		-rd seal_file= \
+		-rd out_file=final.gds \
+		-rd tech_file=klayout.lyt \
+		-rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 \
+		|| (tail -30 $(BUILD)/gds.log; exit 1)
+	! grep -E '^\[ERROR\]|WARNING.*(not found|ignored)' $(BUILD)/gds.log | grep -v 'Matches GDS_ALLOW_EMPTY'
+
+# ------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------
+
+layout-image: $(BUILD)/routed.png
+
+$(BUILD)/routed.png: $(BUILD)/final.odb $(ROOT)/flow/image.tcl
+	cd $(ROOT) && IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads $(THREADS) -exit \
+		flow/image.tcl > $(BUILD)/routed_image.log 2>&1 || (tail -30 $(BUILD)/routed_image.log; exit 1)

@@ -1,0 +1,491 @@
+# ------------------------------------------------------------------
+# cts.tcl : clock trees, macro clock pins and repair after the tree
+# ------------------------------------------------------------------
+
+source flow/setup.tcl
+load_stage placed
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# Cells that repair or the tree builder put inside a fence join it, so that
+# legalization keeps them beside the logic that they serve. A fence whose
+# rows are 90% full takes no more, and legalization moves the rest just
+# outside it.
+proc fence_room {region} {
+    global block
+    set box  [lindex [$region getBoundaries] 0]
+    set rows 0.0
+    foreach row [$block getRows] {
+        set outline [$row getBBox]
+        set x0 [expr {max([$outline xMin], [$box xMin])}]
+        set x1 [expr {min([$outline xMax], [$box xMax])}]
+        if {$x1 > $x0 && [$outline yMin] >= [$box yMin] && [$outline yMax] <= [$box yMax]} {
+            set rows [expr {$rows + double($x1 - $x0) * [$outline dy]}]
+        }
+    }
+    set used 0.0
+    foreach inst [$region getRegionInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    return [expr {0.9 * $rows - $used}]
+}
+
+proc join_fences {} {
+    global block
+    set room {}
+    foreach region [$block getRegions] {
+        dict set room $region [fence_room $region]
+    }
+    set joined  0
+    set refused 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach region [$block getRegions] {
+            set box [lindex [$region getBoundaries] 0]
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+                if {[dict get $room $region] < $area} {
+                    incr refused
+                    break
+                }
+                dict set room $region [expr {[dict get $room $region] - $area}]
+                $region addInst $inst
+                [lindex [$region getGroups] 0] addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    puts "Cells joined to fences: $joined, left outside full fences: $refused"
+}
+
+# ------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------
+
+# The tree builder gives macros a tree of their own, clocked well ahead of
+# the flops. The 40 macro clock pins are therefore taken off the clock net
+# here and hung on the register tree once it is built.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+            lappend macro_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+if {[llength $macro_pins] != 40} {
+    error "expected 40 macro clock pins, found [llength $macro_pins]"
+}
+
+# ------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------
+
+# The RTL wrapper instantiates the smallest RVT gate. A gated branch drives
+# up to 286 flops, so the gates are sized up to x4 and take the tree's SLVT.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
+}
+puts "Clock gates: $gates"
+
+# ------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5
+# and above, so the builder and the repair below use M5's values.
+set_wire_rc -clock -layer M5
+
+# SLVT buffers take about 50 ps off an LVT tree of this size, which the
+# 350 ps insertion limit needs. Dummy loads are left out, so every cell of
+# the tree drives a sink.
+clock_tree_synthesis \
+    -buf_list                     BUFx12f_ASAP7_75t_SL \
+    -root_buf                     BUFx16f_ASAP7_75t_SL \
+    -sink_clustering_enable \
+    -sink_clustering_size         30 \
+    -sink_clustering_max_diameter 60 \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+
+# ------------------------------------------------------------------
+# Root
+# ------------------------------------------------------------------
+
+# The die centre falls on the kernel store, so the buffers that the clk
+# trunk feeds are moved to the free rows nearest to it, outside every fence.
+set die        [$block getDieArea]
+set centre_x   [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y   [expr {([$die yMin] + [$die yMax]) / 2}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+set fences {}
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc free_spot {width taken} {
+    global block fences site_width centre_x centre_y dbu
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y   [$box yMin]
+        if {abs($y - $centre_y) > 20 * $dbu} {
+            continue
+        }
+        for {set x [$box xMin]} {$x + $width <= [$box xMax]} {incr x $site_width} {
+            set free 1
+            foreach fence [concat $fences $taken] {
+                lassign $fence x0 y0 x1 y1
+                if {$x + $width > $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} {
+                continue
+            }
+            set distance [expr {abs($x + $width / 2 - $centre_x) + abs($y - $centre_y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $x $y [$row getOrient]]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no free row near the die centre"
+    }
+    return [lrange $best 1 end]
+}
+
+set trunk [[$block findBTerm clk] getNet]
+set taken {}
+foreach iterm [$trunk getITerms] {
+    set inst  [$iterm getInst]
+    set width [[$inst getMaster] getWidth]
+    lassign [free_spot $width $taken] x y orient
+    $inst setLocation $x $y
+    $inst setOrient $orient
+    lappend taken [list [expr {$x - $site_width}] $y [expr {$x + $width + $site_width}] [expr {$y + 1}]]
+    puts [format "Root %s at (%.2f, %.2f) um" [$inst getName] [microns $x] [microns $y]]
+}
+
+# ------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Nets of the clk tree that no clock gate follows
+set ungated {}
+set pending [list $trunk]
+while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net ne $trunk} {
+        lappend ungated $net
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![string match BUFx* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+            lappend pending $output
+        }
+    }
+}
+
+proc arrival {iterm} {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+        return ""
+    }
+    return [get_property $pin arrival_max_rise]
+}
+
+# The clock arrival of a net, at its first load
+proc net_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [arrival $iterm]
+        }
+    }
+    return ""
+}
+
+proc centre_of {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Mean arrival at the flops whose names start with a prefix
+proc flop_arrival {prefix} {
+    global block
+    set sum   0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        if {[string first $prefix [string map {\\ ""} [$inst getName]]] != 0} {
+            continue
+        }
+        set value [arrival [$inst findITerm CLK]]
+        if {$value ne ""} {
+            set sum [expr {$sum + $value}]
+            incr count
+        }
+    }
+    if {$count > 0} {
+        return [expr {$sum / $count}]
+    }
+    set parent [string range $prefix 0 [string last . [string range $prefix 0 end-1]]]
+    if {$parent eq ""} {
+        error "no clocked flops under $prefix"
+    }
+    return [flop_arrival $parent]
+}
+
+set candidates {}
+foreach net $ungated {
+    set driver [$net getFirstOutput]
+    set value  [net_arrival $net]
+    if {$driver eq "NULL" || $value eq ""} {
+        continue
+    }
+    lappend candidates [list $net $value {*}[centre_of $driver]]
+}
+
+# Write clocks are hung where the tree reaches the flops of their own unit.
+# Read clocks are hung one buffer earlier, which leaves the macros' 50 ps
+# hold to the address and enable paths.
+set early 25.0
+
+proc macro_target {iterm} {
+    global early
+    set name   [string map {\\ ""} [[$iterm getInst] getName]]
+    set target [flop_arrival [string range $name 0 [string first ".u_ram" $name]]]
+    if {[[$iterm getMTerm] getName] eq "rclk"} {
+        set target [expr {$target - $early}]
+    }
+    return $target
+}
+
+# The tree net nearest in arrival to the target, within reach of the pin.
+# Each micron of input wire is taken to add about 0.3 ps.
+proc best_net {iterm target delay} {
+    global candidates dbu
+    lassign [centre_of $iterm] pin_x pin_y
+    set best {}
+    foreach candidate $candidates {
+        lassign $candidate net value x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$distance > 60} {
+            continue
+        }
+        set cost [expr {abs($value + $delay + 0.3 * $distance - $target) + 0.2 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $net]
+        }
+    }
+    if {$best eq ""} {
+        error "no clock net within reach of [[$iterm getInst] getName]"
+    }
+    return [lindex $best 1]
+}
+
+# Each pin gets its own buffer in the channel that the macro pins face.
+set macro_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
+set buffers      {}
+set index        0
+foreach iterm $macro_pins {
+    set macro  [$iterm getInst]
+    set box    [$macro getBBox]
+    set offset [expr {2 * $dbu}]
+    set x      [expr {[$macro getOrient] eq "MY" ? [$box xMax] + $offset : [$box xMin] - $offset - [$macro_buffer getWidth]}]
+    set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$index"]
+    $buffer setLocation $x [lindex [centre_of $iterm] 1]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [best_net $iterm [macro_target $iterm] 30.0]
+    set output [odb::dbNet_create $block "clk_macro_$index"]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    lappend buffers [list $buffer $iterm]
+    incr index
+}
+global_connect
+
+# A second pass uses the delay that each buffer has now.
+estimate_parasitics -placement
+foreach entry $buffers {
+    lassign $entry buffer iterm
+    set input [$buffer findITerm A]
+    set delay [expr {[arrival $iterm] - [net_arrival [$input getNet]]}]
+    set net   [best_net $iterm [macro_target $iterm] $delay]
+    if {$net ne [$input getNet]} {
+        $input disconnect
+        $input connect $net
+    }
+}
+global_connect
+
+# ------------------------------------------------------------------
+# Legalization of the tree
+# ------------------------------------------------------------------
+
+join_fences
+detailed_placement -max_displacement {500 100}
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Constraints after the tree
+# ------------------------------------------------------------------
+
+# The port budgets count from the mean register arrival, which exists only
+# now, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+# The flow constraints leave scan_en and test_mode free, so functional and
+# shift paths are repaired together. Setup binds at the slow corner and hold
+# at the fast one.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5
+repair_timing -hold  -hold_margin 10
+
+join_fences
+detailed_placement -max_displacement {500 100}
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+save_stage cts
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+# Clock sinks of a port: flop and macro clock pins behind its buffers and
+# clock gates
+proc clock_sinks {port} {
+    global block
+    set sinks   {}
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set net     [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            set name   [$master getName]
+            if {[string match BUFx* $name] || [string match ICG* $name]} {
+                set output [[$iterm getInst] getFirstOutput]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            } elseif {[$master isBlock]} {
+                lappend sinks [list macro $iterm]
+            } elseif {[$master isSequential]} {
+                lappend sinks [list flop $iterm]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Insertion delay of every register and macro clock pin at the slow corner,
+# with the late derate of the sign-off constraints
+set report [open $build/cts_insertion.rpt w]
+puts $report [format "%-70s %-8s %-8s %8s" "Clock pin" "Clock" "Class" "Arrival"]
+set classes [dict create]
+foreach clock {clk ring_clk} {
+    foreach sink [clock_sinks $clock] {
+        lassign $sink class iterm
+        set value [arrival $iterm]
+        if {$value eq ""} {
+            error "no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict lappend classes "$clock $class" $value
+        puts $report [format "%-70s %-8s %-8s %8.1f" \
+            "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]" $clock $class $value]
+    }
+}
+close $report
+
+puts "Insertion delay at the slow corner, ps:"
+puts [format "  %-16s %6s %8s %8s %8s" "Sinks" "Count" "Min" "Mean" "Max"]
+dict for {key values} $classes {
+    set sorted [lsort -real $values]
+    set mean   [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "  %-16s %6d %8.1f %8.1f %8.1f" $key [llength $values] [lindex $sorted 0] $mean [lindex $sorted end]]
+    if {[lindex $sorted end] > 350.0} {
+        puts "WARNING: $key insertion delay over 350 ps"
+    }
+}
+
+# Clock buffers against the macro boxes
+set overlaps 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} {
+            continue
+        }
+        set outline [$macro getBBox]
+        if {[$box xMax] > [$outline xMin] && [$box xMin] < [$outline xMax] && [$box yMax] > [$outline yMin] && [$box yMin] < [$outline yMax]} {
+            puts "WARNING: clock buffer [$inst getName] overlaps macro [$macro getName]"
+            incr overlaps
+        }
+    }
+}
+puts "Clock buffers over macros: $overlaps"
+
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $build/cts_timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded >> $build/cts_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/cts_timing.rpt
