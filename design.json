@@ -31,19 +31,51 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",      "period_ns": 0.8138, "target_ns": 0.8138},
-    {"port": "ring_clk", "period_ns": 10,     "target_ns": 10}
+    {
+      "port": "clk",
+      "period_ns": 0.8138,
+      "target_ns": 0.8138
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": null,
   "spec": "doc/spec.rst",
   "model": null,
-  "macros": ["fakeregfile_128x64", "fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": null,
-  "goal": {"figure": "bench_cycles_per_pixel", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/bsu_flow.sdc",
+      "constraints/bsu.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_pixel",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

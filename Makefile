@@ -1,0 +1,46 @@
+# ------------------------------------------------------------------
+# Makefile : build, test and sign-off targets of the BSU
+# ------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+THREADS ?= 8
+FLOW     = $(MAKE) --no-print-directory -C flow THREADS=$(THREADS)
+CONFIG   = signoff/bsu.toml
+
+.PHONY: all test bench mutants lanes latency synth place image check early ci signoff clean
+
+all: place image
+
+# ------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants
+
+# ------------------------------------------------------------------
+# Flow
+# ------------------------------------------------------------------
+
+synth place image check early:
+	$(FLOW) $@
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+# The flow through global placement with its constraint checks, the
+# floorplan and scan check on the placed design, each check shown to fail
+# once on a damaged copy, and the early sign-off run.
+ci:
+	$(FLOW) ci ci-bad check check-bad early
+
+test: bench ci
+
+clean:
+	$(FLOW) clean
