@@ -54,9 +54,33 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "bsu_tb",
+    "files": [
+      "model/bsu_model_pkg.sv",
+      "tb/bsu_tb_pkg.sv",
+      "tb/bsu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 15,
+    "plusargs": [
+      "+test=workload",
+      "+test=cases",
+      "+test=columns",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=handshakes +seed=1",
+      "+test=handshakes +seed=2"
+    ]
+  },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/bsu_model_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
     "fakeram_256x64",

@@ -73,3 +73,5 @@ reason = "scan flops are swapped in and stitched after placement"
 [power]
 mode     = "func"
 workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
