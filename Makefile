@@ -23,6 +23,15 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
 
+# The bench and the latency bench at both lane counts, outside sign-off
+lanes:
+	tclsh tb/run_bench.tcl -lanes 8
+	tclsh tb/run_bench.tcl -lanes 16
+
+latency:
+	tclsh tb/run_bench.tcl -lanes 8 -latency
+	tclsh tb/run_bench.tcl -lanes 16 -latency
+
 # ------------------------------------------------------------------
 # Flow
 # ------------------------------------------------------------------

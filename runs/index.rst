@@ -1,0 +1,21 @@
+.. ------------------------------------------------------------------
+.. index.rst : table of implementation runs
+.. ------------------------------------------------------------------
+
+======
+Runs
+======
+
+Every run that decided something is listed below, with the stage it
+reached. Slack is at the slow corner for setup and the fast corner for hold,
+in ps. A dash means the stage did not produce the figure.
+
+=====  ============  ======  =============  =======  =======  ========  =====  ===========  ===============================
+Run    Commit        LANES   Stage reached  WNS      TNS      Hold WNS  Ovfl.  DRC          Area (um2, cells + macros)
+=====  ============  ======  =============  =======  =======  ========  =====  ===========  ===============================
+r01    69728c9       16, 8   synthesis      -        -        -         -      -            21,475 / 19,922
+p01    69728c9       16      placement      +1.87    0        -10.70    -      -            22,697 (design area)
+p02    bc9d04f       8       placement      -4.10    -11.0    -10.65    -      -            21,223 (design area)
+=====  ============  ======  =============  =======  =======  ========  =====  ===========  ===============================
+
+The records are r01_first_synthesis.rst and p01_p02_placement.rst.
