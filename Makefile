@@ -9,7 +9,7 @@ THREADS ?= 8
 FLOW     = $(MAKE) --no-print-directory -C flow THREADS=$(THREADS)
 CONFIG   = signoff/bsu.toml
 
-.PHONY: all test bench mutants lanes latency synth place image check early ci signoff clean
+.PHONY: all test bench lanes latency synth place image check early ci signoff clean
 
 all: place image
 
@@ -18,10 +18,7 @@ all: place image
 # ------------------------------------------------------------------
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench
-
-mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # The bench and the latency bench at both lane counts, outside sign-off
 lanes:

@@ -52,7 +52,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the sign-off checks `lock`, `design` and `bench`, then the flow
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
+`mutants`, then the flow
 through placement with its constraint checks, the floorplan and scan check,
 each check on a damaged copy, and `signoff run --early` on the placed
 database. Other targets:
@@ -61,7 +62,6 @@ database. Other targets:
 |---|---|
 | `make place` | synthesis, floorplan, grid, scan and placement into build/flow |
 | `make image` | the placed layout picture |
-| `make mutants` | sign-off mutants on the bench |
 | `make lanes` | the bench at 8 and 16 lanes, outside sign-off |
 | `make latency` | the latency bench at 8 and 16 lanes |
 
