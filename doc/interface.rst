@@ -75,7 +75,9 @@ Address   Name         Type  Default   Contents
 ========  ===========  ====  ========  ===============================================
 
 EDGEi defaults to (i + 1) * 4096, so the default bins split the range evenly.
-KADDR and KDATA are staging registers without a reset. They are undefined at
+The STATUS default is the value after both resets. After a ring reset alone
+the ready bit still shows the core's configured flag. KADDR and KDATA are
+staging registers without a reset. They are undefined at
 power-up and keep their values through a ring reset. Right after a ring reset
 the commit_idle bit of STATUS falls for as long as the answering commit of
 section 6.3 of the specification is in flight.

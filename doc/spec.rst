@@ -435,8 +435,9 @@ Bits    Field       Meaning
 [7:0]   ADDR        register address
 ======  ==========  ==============================
 
-The node forwards every word unchanged, registered, so a word sampled on
-``ring_in_*`` at one edge is on ``ring_out_*`` after the next. The first
+The node forwards every word unchanged through one register. A word sampled
+on ``ring_in_*`` at one edge is driven on ``ring_out_*`` from that same edge,
+so each node adds one cycle. The first
 valid word after an idle cycle is a header, and the next valid word is its
 data. For a write to this node, the data is written into the register at
 the data word's edge. For a read of this node, the forwarded data word is
