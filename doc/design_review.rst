@@ -92,11 +92,11 @@ S2    A ring reset that also cleared the acknowledge         serious   Request a
       synchronizer would see the hand-over idle while the
       core still holds its acknowledge, and a new request
       would be taken as answered
-S4    A core reset between the arrival of the answering      serious   The core keeps a received flag; the ring answers again      bench ``resets``
-      commit and the column start that applies it leaves              when it sees that flag low after its answer
-      the core unconfigured, since the ring answers once
-      per fall of the configured flag
 S3    A run of columns shorter than six rows at 8 lanes      minor     None. The slot clear needs 16 free cycles and the limit     stated in the specification
       outruns the slot clear and can leave a stale                    is stated in section 3.5 of the specification
       prediction
-====  ==========================================================  ========  ===============================================================  ====================================
+====  ==========================================================  ========  ===========================================================S4    A core reset between the arrival of the answering      serious   The core keeps a received flag; the ring answers again      bench ``resets``
+      commit and the column start that applies it leaves              when it sees that flag low after its answer
+      the core unconfigured, since the ring answers once
+      per fall of the configured flag
+====  ====================================

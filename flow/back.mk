@@ -11,7 +11,7 @@ define stage
 	$(OPENROAD) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || (tail -30 $(BUILD)/$(1).log; exit 1)
 endef
 
-.PHONY: cts route eco finish gds layout-image
+.PHONY: cts route eco finish gds
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -42,6 +42,7 @@ $(BUILD)/eco.odb: $(BUILD)/routed.odb $(ROOT)/flow/eco.tcl $(STAGE_SETUP)
 
 finish: $(BUILD)/final.odb
 
+# The stage also writes the SPEF and a picture of the routed layout.
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/eco.odb $(ROOT)/flow/finish.tcl $(STAGE_SETUP)
 	$(call stage,finish)
 
@@ -74,13 +75,3 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
 		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 \
 		|| (tail -30 $(BUILD)/gds.log; exit 1)
 	! grep -E '^\[ERROR\]|WARNING.*(not found|ignored)' $(BUILD)/gds.log | grep -v 'Matches GDS_ALLOW_EMPTY'
-
-# ------------------------------------------------------------------
-# Picture
-# ------------------------------------------------------------------
-
-layout-image: $(BUILD)/routed.png
-
-$(BUILD)/routed.png: $(BUILD)/final.odb $(ROOT)/flow/image.tcl
-	cd $(ROOT) && IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads $(THREADS) -exit \
-		flow/image.tcl > $(BUILD)/routed_image.log 2>&1 || (tail -30 $(BUILD)/routed_image.log; exit 1)

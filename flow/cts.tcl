@@ -111,6 +111,113 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates: $gates"
 
+# A gate whose flops spread over the die gives its branch long leaf wires,
+# and the tree then delays every other branch to match it. Such a gate is
+# cloned, one copy for each group of flops within 40 um, on the same enable
+# and test inputs.
+proc span_of {points} {
+    global dbu
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {($dx + $dy) / double($dbu)}]
+}
+
+# Groups the points {x y object} around count centres, seeded along the
+# points sorted by x.
+proc group_points {points count} {
+    set sorted  [lsort -integer -index 0 $points]
+    set centres {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend centres [lrange [lindex $sorted [expr {int(($i + 0.5) * [llength $sorted] / $count)}]] 0 1]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+        set groups [lrepeat $count {}]
+        foreach point $points {
+            lassign $point x y
+            set best    0
+            set nearest ""
+            for {set i 0} {$i < $count} {incr i} {
+                lassign [lindex $centres $i] cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                    set best    $i
+                }
+            }
+            lset groups $best [concat [lindex $groups $best] [list $point]]
+        }
+        set centres [lmap group $groups centre $centres {
+            if {[llength $group] == 0} {
+                set centre
+            } else {
+                list [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group])}] \
+                     [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group])}]
+            }
+        }]
+    }
+    return [list $groups $centres]
+}
+
+set clones 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set net    [[$gate findITerm GCLK] getNet]
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend points [list {*}[[$iterm getInst] getLocation] $iterm]
+        }
+    }
+    set count 1
+    while {$count < [llength $points] / 8} {
+        lassign [group_points $points $count] groups centres
+        set widest [tcl::mathfunc::max 0 {*}[lmap group $groups {expr {[llength $group] > 1 ? [span_of $group] : 0}}]]
+        if {$widest <= 40} {
+            break
+        }
+        incr count
+    }
+    if {$count == 1} {
+        continue
+    }
+
+    set index 0
+    foreach group $groups centre $centres {
+        if {[llength $group] == 0} {
+            continue
+        }
+        set copy $gate
+        if {$index > 0} {
+            set copy [odb::dbInst_create $block $gate_master "[$gate getName]_$index"]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set output [odb::dbNet_create $block "[$net getName]_$index"]
+            $output setSigType CLOCK
+            [$copy findITerm GCLK] connect $output
+            foreach point $group {
+                set iterm [lindex $point 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            if {[$gate getRegion] ne "NULL"} {
+                [$gate getRegion] addInst $copy
+                [$gate getGroup] addInst $copy
+            }
+            incr clones
+        }
+        $copy setLocation {*}$centre
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+}
+global_connect
+puts "Clock gate copies: $clones"
+
 # ------------------------------------------------------------------
 # Tree
 # ------------------------------------------------------------------
@@ -148,7 +255,7 @@ foreach region [$block getRegions] {
     lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-proc free_spot {width taken} {
+proc free_spot {width} {
     global block fences site_width centre_x centre_y dbu
     set best {}
     foreach row [$block getRows] {
@@ -159,7 +266,7 @@ proc free_spot {width taken} {
         }
         for {set x [$box xMin]} {$x + $width <= [$box xMax]} {incr x $site_width} {
             set free 1
-            foreach fence [concat $fences $taken] {
+            foreach fence $fences {
                 lassign $fence x0 y0 x1 y1
                 if {$x + $width > $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
                     set free 0
@@ -181,17 +288,17 @@ proc free_spot {width taken} {
     return [lrange $best 1 end]
 }
 
+# The builder's root is clkbuf_0_clk. The head of the register tree's delay
+# chain, which the trunk also feeds, stays where the builder put it.
 set trunk [[$block findBTerm clk] getNet]
-set taken {}
-foreach iterm [$trunk getITerms] {
-    set inst  [$iterm getInst]
-    set width [[$inst getMaster] getWidth]
-    lassign [free_spot $width $taken] x y orient
-    $inst setLocation $x $y
-    $inst setOrient $orient
-    lappend taken [list [expr {$x - $site_width}] $y [expr {$x + $width + $site_width}] [expr {$y + 1}]]
-    puts [format "Root %s at (%.2f, %.2f) um" [$inst getName] [microns $x] [microns $y]]
+set root  [$block findInst clkbuf_0_clk]
+if {$root eq "NULL"} {
+    error "the tree has no root buffer clkbuf_0_clk"
 }
+lassign [free_spot [[$root getMaster] getWidth]] x y orient
+$root setLocation $x $y
+$root setOrient $orient
+puts [format "Root %s at (%.2f, %.2f) um" [$root getName] [microns $x] [microns $y]]
 
 # ------------------------------------------------------------------
 # Macro clock pins on the register tree
@@ -464,16 +571,19 @@ dict for {key values} $classes {
 }
 
 # Clock buffers against the macro boxes
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
 set overlaps 0
 foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} {
         continue
     }
     set box [$inst getBBox]
-    foreach macro [$block getInsts] {
-        if {![[$macro getMaster] isBlock]} {
-            continue
-        }
+    foreach macro $macros {
         set outline [$macro getBBox]
         if {[$box xMax] > [$outline xMin] && [$box xMin] < [$outline xMax] && [$box yMax] > [$outline yMin] && [$box yMin] < [$outline yMax]} {
             puts "WARNING: clock buffer [$inst getName] overlaps macro [$macro getName]"
@@ -488,4 +598,4 @@ report_tns
 report_worst_slack -min
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $build/cts_timing.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded >> $build/cts_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/cts_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts_electrical.rpt
