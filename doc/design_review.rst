@@ -21,37 +21,37 @@ test that covers it. Bench runs are named by their ``+test`` argument.
 
 The findings of the first review are listed below.
 
-====  ==========================================================  ========  ===============================================================  ====================================
+====  =====================================================  ========  ==========================================================  ===================================
 ID    Failing case                                           Severity  Fix                                                         Covered by
-====  ==========================================================  ========  ===============================================================  ====================================
+====  =====================================================  ========  ==========================================================  ===================================
 O1    A 3 x 3 saturated sign gets 4,000 predicted from its   serious   Saturated returns are never corrected or marked             bench ``cases``
       neighbours and is erased as bloom
 O2    Contributions 10, 10, 15 leave the second seed's       serious   Entry holds the value, a magnitude class and range[15:6];   bench ``cases``
-      range, and 19, 1 cannot be told from 10, 10                     the range is exact when the strongest is at least twice
-                                                                      every other
+      range, and 19, 1 cannot be told from 10, 10                      the range is exact when the strongest is at least twice
+                                                                       every other
 O3    At 8 lanes phase 1 is rotated by (r - 7) mod 16        minor     Rotation by (r - 7 + l + L h) mod 16                        bench ``cases``, ``make lanes``
       alone, so tap 8 of row 20 lands in row 29
 O4    A commit at column 100 changes the threshold of        minor     Seeds follow their column's settings, gate and threshold    bench ``cases``
-      output column 96 while its seeds used the old table             follow the output column through the ring slots
+      output column 96 while its seeds used the old table              follow the output column through the ring slots
 E1    An early pixel shifts raw words and leaves rows        serious   Dropped pixels keep the row counter, rows past 255 are      bench ``columns``
-      uncleared; a 257-row column wraps to row 0                      dropped, each ring slot keeps its row count, and a short
-                                                                      column's slot is cleared
+      uncleared; a 257-row column wraps to row 0                       dropped, each ring slot keeps its row count, and a short
+                                                                       column's slot is cleared
 E2    A ring reset between header and data leaves the        serious   Packets framed by idle cycles, a header without data is     bench ``resets``
-      downstream node a word out of phase                             dropped, the node waits for an idle cycle after reset
+      downstream node a word out of phase                              dropped, the node waits for an idle cycle after reset
 E3    A ring reset during a kernel load tears a column       serious   Staging and hand-over registers have no reset, the reset    bench ``handshakes``
-                                                                      clears only the request
+                                                                       clears only the request
 E4    A core reset alone leaves the core on defaults while   serious   The core clears its configured flag, the ring answers       bench ``resets``
-      the ring reads back the programmed values                       with a commit, pixels are ignored until it is applied
+      the ring reads back the programmed values                        with a commit, pixels are ignored until it is applied
 E5    Back-to-back kernel loads at 8 lanes overwrite         serious   Hand-over registers; a busy hand-over drops the command     bench ``handshakes``
-      staging while the core still writes from it                     and sets a sticky overrun bit
+      staging while the core still writes from it                      and sets a sticky overrun bit
 B1    A 10 um bank channel is 78 to 98% full before          serious   16 um channels and 8 um strips at their mouths, planned     floorplan check, p02 (open)
-      growth                                                          density under 65%
+      growth                                                           density under 65%
 B2    The lane array is 60% full beside empty regions        minor     Lane array widened to 138-224 um                            floorplan check, p02
 B3    Banks have 40 macro clock pins, not 24                 minor     All 40 pins hung on the register tree; only read clocks     insertion delay report
-                                                                      may be early
+                                                                       may be early
 B4    The clock root and pin fall on blocked space           minor     Clock enters over a bank channel; root placed by script     clock tree report
-                                                                      in free rows
-====  ==========================================================  ========  ===============================================================  ====================================
+                                                                       in free rows
+====  =====================================================  ========  ==========================================================  ===================================
 
 3 Second review
 ===============
@@ -59,44 +59,44 @@ B4    The clock root and pin fall on blocked space           minor     Clock ent
 The cases of the second reading, all of which held for the plan, are listed
 below.
 
-====  ==========================================================  ========  ===============================================================  ====================================
+====  =====================================================  ========  ==========================================================  ===================================
 ID    Failing case                                           Severity  Fix                                                         Covered by
-====  ==========================================================  ========  ===============================================================  ====================================
+====  =====================================================  ========  ==========================================================  ===================================
 R1    With no seed, a dim return at range 100 inside a gate  serious   Only a nonzero prediction corrects or marks; a zero         bench ``cases``
-      of 256 is marked, since an empty entry reads range 0            contribution leaves the entry unchanged
+      of 256 is marked, since an empty entry reads range 0             contribution leaves the entry unchanged
 R2    An asynchronous reset edge reaches the D-side reset    serious   Two retiming flops after each synchronizer make the         bench ``handshakes``
-      gates of a kernel write at different times and tears            internal reset synchronous at both edges; a request
-      a table word                                                    the core has seen is redone after its reset
+      gates of a kernel write at different times and tears             internal reset synchronous at both edges; a request
+      a table word                                                     the core has seen is redone after its reset
 R3    The 3-bit column tag repeats every 8 columns, so two   serious   Each ring slot keeps its accepted row count, cleared by     bench ``columns``
-      short columns let an old pixel leave as valid                   core reset; rows never accepted leave as zero returns
+      short columns let an old pixel leave as valid                    core reset; rows never accepted leave as zero returns
 R4    A ring reset during a pending commit lets a second     serious   The core copies the hand-over into a pending register on    bench ``handshakes``
-      commit overwrite the hand-over while the core copies            the request; the ring-side acknowledge synchronizer has
-      it                                                              no reset, so the hand-over stays busy until it falls
+      commit overwrite the hand-over while the core copies             the request; the ring-side acknowledge synchronizer has
+      it                                                               no reset, so the hand-over stays busy until it falls
 R5    A core reset applies register values that software     serious   The answer repeats the last commit held in the hand-over,   bench ``handshakes``
-      has not committed                                               or the defaults after a ring reset
+      has not committed                                                or the defaults after a ring reset
 R6    An early column-start pixel merges two columns         minor     The column start is remembered and applied to the next      bench ``columns``
-                                                                      accepted pixel
-====  ==========================================================  ========  ===============================================================  ====================================
+                                                                       accepted pixel
+====  =====================================================  ========  ==========================================================  ===================================
 
 4 Findings while specifying
 ===========================
 
 The findings made while the specification was written are listed below.
 
-====  ==========================================================  ========  ===============================================================  ====================================
+====  =====================================================  ========  ==========================================================  ===================================
 ID    Failing case                                           Severity  Fix                                                         Covered by
-====  ==========================================================  ========  ===============================================================  ====================================
+====  =====================================================  ========  ==========================================================  ===================================
 S1    Seeds in the first three columns after a reset write   minor     These slots are retired by columns 1 to 3 like any other;   bench ``resets``
-      slots of columns that never existed                             rows left by a short column are cleared by the slot clear
+      slots of columns that never existed                              rows left by a short column are cleared by the slot clear
 S2    A ring reset that also cleared the acknowledge         serious   Request and acknowledge synchronizers have no reset         bench ``handshakes``
       synchronizer would see the hand-over idle while the
       core still holds its acknowledge, and a new request
       would be taken as answered
 S3    A run of columns shorter than six rows at 8 lanes      minor     None. The slot clear needs 16 free cycles and the limit     stated in the specification
-      outruns the slot clear and can leave a stale                    is stated in section 3.5 of the specification
+      outruns the slot clear and can leave a stale                     is stated in section 3.5 of the specification
       prediction
-====  ==========================================================  ========  ===========================================================S4    A core reset between the arrival of the answering      serious   The core keeps a received flag; the ring answers again      bench ``resets``
-      commit and the column start that applies it leaves              when it sees that flag low after its answer
+S4    A core reset between the arrival of the answering      serious   The core keeps a received flag; the ring answers again      bench ``resets``
+      commit and the column start that applies it leaves               when it sees that flag low after its answer
       the core unconfigured, since the ring answers once
       per fall of the configured flag
-====  ====================================
+====  =====================================================  ========  ==========================================================  ===================================

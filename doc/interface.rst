@@ -56,23 +56,23 @@ The registers are reached over the control ring at node 0x11. Every register
 is 16 bits, and unlisted addresses read as zero and ignore writes. The
 defaults are the values after a ring reset.
 
-========  ===========  ====  ========  ===============================================
-Address   Name         Type  Default   Contents
-========  ===========  ====  ========  ===============================================
-0x00      CTRL         RW    0x0000    [0] enable, [1] table select
-0x01      SEED         RW    0x1040    [7:0] knee, [15:8] slope
-0x02      GATE         RW    0x0100    range gate, in range units
-0x03      THRESH       RW    0x0040    [11:0] bloom threshold, in intensity units
-0x04      COMMAND      W     0x0000    [0] commit, [1] kernel write, [2] snapshot; reads 0
-0x05      STATUS       R/W1C 0x000E    see below
-0x06      KADDR        RW    none      [7:0] kernel word address {table, bin, column}
-0x08      CNT_EARLY    R     0x0000    pixels dropped as early (snapshot)
-0x09      CNT_LONG     R     0x0000    pixels dropped as long (snapshot)
-0x0A      CNT_SEEDS    R     0x0000    seeds found (snapshot)
-0x0B      CNT_BLOOM    R     0x0000    returns marked as bloom (snapshot)
-0x10-1E   EDGE0-14     RW    see text  range bin edges
-0x20-2F   KDATA0-15    RW    none      kernel taps 0 to 15 of the staged column
-========  ===========  ====  ========  ===============================================
+========  ===========  =====  ========  ====================================================
+Address   Name         Type   Default   Contents
+========  ===========  =====  ========  ====================================================
+0x00      CTRL         RW     0x0000    [0] enable, [1] table select
+0x01      SEED         RW     0x1040    [7:0] knee, [15:8] slope
+0x02      GATE         RW     0x0100    range gate, in range units
+0x03      THRESH       RW     0x0040    [11:0] bloom threshold, in intensity units
+0x04      COMMAND      W      0x0000    [0] commit, [1] kernel write, [2] snapshot; reads 0
+0x05      STATUS       R/W1C  0x000E    see below
+0x06      KADDR        RW     none      [7:0] kernel word address {table, bin, column}
+0x08      CNT_EARLY    R      0x0000    pixels dropped as early (snapshot)
+0x09      CNT_LONG     R      0x0000    pixels dropped as long (snapshot)
+0x0A      CNT_SEEDS    R      0x0000    seeds found (snapshot)
+0x0B      CNT_BLOOM    R      0x0000    returns marked as bloom (snapshot)
+0x10-1E   EDGE0-14     RW     see text  range bin edges
+0x20-2F   KDATA0-15    RW     none      kernel taps 0 to 15 of the staged column
+========  ===========  =====  ========  ====================================================
 
 EDGEi defaults to (i + 1) * 4096, so the default bins split the range evenly.
 The STATUS default is the value after both resets. After a ring reset alone

@@ -2,9 +2,9 @@
 .. spec.rst : Lusaka-BSU bloom suppressor specification
 .. ------------------------------------------------------------------
 
-=====================================
+==========================================
 Lusaka-BSU Retroreflector Bloom Suppressor
-=====================================
+==========================================
 
 1 Description
 =============
@@ -518,13 +518,13 @@ The die is a 3:2 rectangle, sized for 52% utilization at the first floorplan,
 counting standard cells and macros over the core area. The macros take
 12,921 um2.
 
-=================  =========  ============  ======  =================
-Macro              Count      Size (um)     Area    Use
-=================  =========  ============  ======  =================
-fakeregfile_128x64 16         8.36 x 33.6   4,494   prediction banks
-fakeram_256x64     4          16.72 x 42.0  2,809   kernel store
-fakeram_256x128    4          16.72 x 84.0  5,618   raw ring
-=================  =========  ============  ======  =================
+==================  =====  ============  ======  =================
+Macro               Count  Size (um)     Area    Use
+==================  =====  ============  ======  =================
+fakeregfile_128x64  16     8.36 x 33.6   4,494   prediction banks
+fakeram_256x64      4      16.72 x 42.0  2,809   kernel store
+fakeram_256x128     4      16.72 x 84.0  5,618   raw ring
+==================  =====  ============  ======  =================
 
 Pixels enter on the west edge and leave on the east edge. The ring, both
 clocks and both resets are on the north edge, and the scan ports on the south
@@ -538,17 +538,17 @@ are listed below for the 240 by 160 um core of the first plan, in um from the
 core's south-west corner. The flow scales them with the outline that the
 first synthesis sets.
 
-======================  ==================  ===========================================
-Region                  x, y                Contents
-======================  ==================  ===========================================
-Input and control       0-91, 88-160        input registers, seed detector, scheduler, ring node
-Raw ring                0-91, 0-86          4 raw ring macros in two facing pairs
-Kernel store            93-137, 38-122      2 by 2 macros facing a 10 um channel
-Bank rows               93-224, 0-34, 126-160  8 banks a row, four facing pairs, 16 um channels
-Bank strips             93-224, 34-42, 118-126 update registers and forwarding
-Lane array              138-224, 42-118     lanes and row rotation
-Correction and output   224-240, 0-160      gather end, correction, output registers
-======================  ==================  ===========================================
+======================  =======================  ====================================================
+Region                  x, y                     Contents
+======================  =======================  ====================================================
+Input and control       0-91, 88-160             input registers, seed detector, scheduler, ring node
+Raw ring                0-91, 0-86               4 raw ring macros in two facing pairs
+Kernel store            93-137, 38-122           2 by 2 macros facing a 10 um channel
+Bank rows               93-224, 0-34, 126-160    8 banks a row, four facing pairs, 16 um channels
+Bank strips             93-224, 34-42, 118-126   update registers and forwarding
+Lane array              138-224, 42-118          lanes and row rotation
+Correction and output   224-240, 0-160           gather end, correction, output registers
+======================  =======================  ====================================================
 
 Every macro is placed unrotated (R0) or mirrored about the y axis (MY), so
 that its M4 pins face its own channel. A channel holds its macros' read and

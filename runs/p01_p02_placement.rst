@@ -17,18 +17,18 @@ uncertainty. Hold is before any repair.
 
 The two runs are compared below.
 
-==========================  ==============  ==============
-Figure                      p01, LANES 16   p02, LANES 8
-==========================  ==============  ==============
-Cells after synthesis       62,411          49,686 (flat)
-Setup WNS at SS             +1.87 ps        -4.10 ps
-Setup TNS at SS             0.0 ps          -11.0 ps
-Hold WNS, before repair     -10.70 ps       -10.65 ps
-Design area                 22,697 um2      21,223 um2
-Utilization after placing   54%             54%
-Die                         252.72 x 168.48 244.62 x 163.08
-Run time, synthesis to end  not recorded    10 min 16 s
-==========================  ==============  ==============
+==========================  ================  ================
+Figure                      p01, LANES 16     p02, LANES 8
+==========================  ================  ================
+Cells after synthesis       62,411            49,686 (flat)
+Setup WNS at SS             +1.87 ps          -4.10 ps
+Setup TNS at SS             0.0 ps            -11.0 ps
+Hold WNS, before repair     -10.70 ps         -10.65 ps
+Design area                 22,697 um2        21,223 um2
+Utilization after placing   54%               54%
+Die (um)                    252.72 x 168.48   244.62 x 163.08
+Run time, synthesis to end  not recorded      10 min 16 s
+==========================  ================  ================
 
 p02 is the design of record. Its two failing endpoints are the bank 0
 accumulate (``select_q[4]`` to the macro's ``wdata_in``, -4.10 ps) and
