@@ -234,7 +234,8 @@ module bsu_tb;
                 end
             foreach (core_rises[i])
                 if (core_rises[i] == e)
-                    check.core_release(e, core_fall_times[i], core_rise_times[i]);
+                    check.core_release(e, core_fall_times[i], core_rise_times[i],
+                                       ring_in_reset || !ring_rst_n);
             if (in_reset(e, core_falls, core_rises))
                 hold_valid = 1'b0;
             check.outputs(e, o);
@@ -333,7 +334,6 @@ module bsu_tb;
     localparam int DROP_SNAPSHOT = 4;
 
     bit        ring_in_reset   = 1'b0;
-    realtime   ring_reset_time = 0.0;
     word_t     ring_drive      = '{1'b0, 16'h0000, 0, 0};
     result_t   results [int];
     int        next_tag = 1;
@@ -385,17 +385,16 @@ module bsu_tb;
         bit        reset_now;
         reset_now = in_reset(ring_cycle, ring_falls, ring_rises);
         check.ring.step(reset_now, ring_in_valid, ring_in_data, expect_valid, expect_data);
-        if (reset_now && !ring_in_reset) begin
-            ring_reset_time = ring_cycle_time;
+        if (reset_now && !ring_in_reset)
             check.ring_reset();
-        end
         if (reset_now) begin
             expect_overrun[0] = 1'b0;
             expect_overrun[1] = 1'b0;
             snapshot_open = 1'b0;
         end
+        // the answer leaves once the ring's own reset has ended
         if (!reset_now && ring_in_reset)
-            check.open_answer(ring_reset_time, ring_cycle_time + 500.0);
+            check.open_answer(ring_cycle_time, ring_cycle_time + 500.0);
         ring_in_reset = reset_now;
         if (check.ring.wrote && check.ring.address == REG_COMMAND)
             ring_command(check.ring.data, ring_drive.flags);
@@ -639,11 +638,13 @@ module bsu_tb;
     endfunction
 
     // one column; pixels listed in special replace the fill
-    task automatic column(int rows, int extra_gap = 0);
+    task automatic column(int rows, int extra_gap = 0, int first_gap = PIXEL_SPACING);
         for (int r = 0; r < rows; r++) begin
             int k = bsu_stimulus::key(bench_column, r);
             bit [79:0] p = special_or(k, fill_pixel());
-            int gap = PIXEL_SPACING + ((extra_gap > 0) ? $urandom_range(extra_gap) : 0);
+            int gap = (r == 0) ? first_gap : PIXEL_SPACING;
+            if (extra_gap > 0)
+                gap += $urandom_range(extra_gap);
             pixel(gap, r == 0, p[39:0], p[79:40]);
             sent[k] = last_planned;
             sent_value[k] = p;
@@ -889,6 +890,7 @@ module bsu_tb;
         settings_t o4;
         settings_t sb;
         settings_t ss;
+        settings_t sc;
         int        center;
         bit [31:0] entry;
         bit [79:0] p;
@@ -1145,6 +1147,51 @@ module bsu_tb;
         expect_corrected("saturated prediction", base + 3, 20, 0, 12'd0, 1'b1);
         expect_corrected("saturated prediction", base + 3, 20, 1, 12'd0, 1'b1);
         expect_corrected("saturated estimate", base + 3, 21, 0, 12'd4080, 1'b0);
+
+        // A class 4 contribution through tap 7, then a class 3 one through
+        // tap 6 from another range. The stored range stays the first seed's.
+        step("class through tap 7");
+        sc = s;
+        sc.knee = 8'd0;
+        sc.slope = 8'd1;
+        commit(sc);
+        bsu_stimulus::seeds.delete();
+        special.delete();
+        base = bench_column;
+        add_seed(base + 1, 20, 0, 16'd16500, 8'd100, sc);
+        add_seed(base + 1, 21, 0, 16'd20000, 8'd100, sc);
+        set_return(base + 3, 20, 0, bsu_stimulus::victim_return(16'd16500, 12'd1000));
+        columns(8, 24);
+        drain();
+        entry = bsu_stimulus::predicted_entry(base + 3, 20, sc);
+        if (entry[31:22] != 10'(16500 >> 6) || entry[21:18] != 4'd4)
+            bsu_log::fail($sformatf("testbench: entry for tap 7 is %08h", entry));
+        expect_corrected("class through tap 7", base + 3, 20, 0, 12'(1000 - entry[17:0]), 1'b0);
+
+        // A queued slot clear that issues right after the correction of
+        // row 4 reads the word that the correction is writing. Column c - 1
+        // has one row, and the clear of c - 5 waits for that of c - 6 until
+        // row 4 of column c. The retired entry must not come back 16
+        // columns later.
+        step("slot clear after a correction");
+        bsu_stimulus::seeds.delete();
+        special.delete();
+        if (bench_column % 2 != 0)
+            column(16);
+        base = bench_column + 2;
+        add_seed(base - 1, 0, 0, 16'd18000, 8'd0, sc);
+        add_seed(base - 1, 0, 1, 16'd18000, 8'd0, sc);
+        for (int r = 0; r < 5; r++) begin
+            add_seed(base, r, 0, 16'd17000, 8'd0, sc);
+            add_seed(base, r, 1, 16'd17000, 8'd0, sc);
+        end
+        set_return(base + 12, 4, 0, bsu_stimulus::victim_return(16'd18000, 12'd1000));
+        column(16);
+        column(1);
+        column(ROWS, 0, PIXEL_SPACING + 1);
+        columns(16, 8);
+        drain();
+        expect_passed("slot clear after a correction", base + 12, 4, 0);
 
         // an early column start moves to the next accepted pixel
         step("early column start");
@@ -1424,6 +1471,25 @@ module bsu_tb;
             check_status(16'h0030, 16'h0000);
             columns(5, 12);
         end
+
+        // With the ring held in reset no answer can reach the core, so a
+        // column start after the sweep is still ignored.
+        step("core reset with the ring held in reset");
+        clear_of_edges();
+        set_ring_pin(1'b0);
+        wait_ns(50.0);
+        core_reset_pulse(2);
+        wait_ns(400.0);
+        loose_pixel(PIXEL_SPACING, 1'b1);
+        for (int r = 1; r < 8; r++)
+            loose_pixel(PIXEL_SPACING, 1'b0);
+        wait_ns(100.0);
+        clear_of_edges();
+        set_ring_pin(1'b1);
+        wait_answer();
+        check_status(16'h0001, 16'h0000);
+        commit(s);
+        columns(6, 12);
         check_counters();
         finish_run();
     endtask

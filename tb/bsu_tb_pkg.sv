@@ -408,14 +408,17 @@ package bsu_tb_pkg;
 
         // After a long reset the answer waits at the core, which takes it
         // as its reset ends. After a short one it comes from the ring within
-        // a few ring cycles.
-        function void core_release(longint clock_edge, realtime fall_time, realtime rise_time);
+        // a few ring cycles. A ring held in reset sends nothing, and its
+        // answer is opened when its own reset ends.
+        function void core_release(longint clock_edge, realtime fall_time, realtime rise_time,
+                                   bit ring_held);
             realtime closed = rise_time + 30.0;
             foreach (cands[k])
                 cands[k].core_release(clock_edge);
             if (rise_time - fall_time < 400.0)
                 closed = fall_time + 500.0;
-            open_answer(rise_time, closed);
+            if (!ring_held)
+                open_answer(rise_time, closed);
         endfunction
 
         // keeps the states that agree with the output of one edge
