@@ -16,7 +16,7 @@ Run    Commit        LANES   Stage reached  WNS      TNS      Hold WNS  Ovfl.  D
 r01    69728c9       16, 8   synthesis      -        -        -         -      -            21,475 / 19,922
 p01    69728c9       16      placement      +1.87    0        -10.70    -      -            22,697 (design area)
 p02    bc9d04f       8       placement      -4.10    -11.0    -10.65    -      -            21,223 (design area)
-c01    bc9d04f       8       clock tree     -40.37   -714.37  +0.24     -      -            not recorded
+c01    37e4e3e       8       clock tree     -40.37   -714.37  +0.24     -      -            not recorded
 =====  ============  ======  =============  =======  =======  ========  =====  ===========  ===============================
 
 The records are r01_first_synthesis.rst, p01_p02_placement.rst and

@@ -10,9 +10,9 @@ ORFS synthesis and the project's own Tcl stages.
 
 ![Placed design, run p02](runs/p02_placed.png)
 
-The block is **not signed off**. It is placed at full size (8 lanes) and its
-bench passes in sign-off. Clock tree, routing and the whole sign-off run are
-still open.
+The block is **not signed off**. It is placed at full size (8 lanes), has a
+first clock tree, and its bench, coverage and mutants pass in sign-off.
+Routing and the whole sign-off run are still open.
 
 ## Targets and results
 
@@ -22,15 +22,15 @@ clock tree exists.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 813.8 ps at SS | WNS -4.10 ps, TNS -11.0 ps after placement | p02, bc9d04f |
+| Core clock | 813.8 ps at SS | WNS -4.10 ps after placement, -40.37 ps after the clock tree | p02, bc9d04f; c01, 37e4e3e |
 | Throughput | 32 cycles per pixel, every return a seed | 32 | bench `test=workload`, 4c4e831 |
 | Update latency | at most 10 cycles, kernel read to bank write | 9 (8 and 16 lanes) | latency bench, 4c4e831 |
 | Cells | about 51,000, by `LANES` 8 to 16 | 49,888 at 8 lanes (62,411 at 16) | r01, 69728c9 |
 | Outline | 3:2 at 52% starting utilization | 244.62 x 163.08 um, 52.2% | p02, bc9d04f |
 | Pin sides | pixels west and east, ring north | pass | floorplan check, p02 |
 | SLVT share | at most 35% of cells | 27.6% after placement | p02, bc9d04f |
-| Hold at FF | no violation | not repaired yet (-10.65 ps before repair) | p02 |
-| Clock insertion delay | at most 350 ps to every flop and macro pin | not measured, no tree yet | |
+| Hold at FF | no violation | +0.24 ps after the clock tree | c01, 37e4e3e |
+| Clock insertion delay | at most 350 ps to every flop and macro pin | 323 ps to flops, 297 ps to macro pins | c01, 37e4e3e |
 | Signal layers | M1 to M7, M8 and M9 for power | grid only so far, no routing | |
 | Static IR drop | under 2.5% per rail | not measured | |
 | Port budgets | 330 ps in, 410 ps out, 4.5 ns ring | constrained through `at_mean_arrival` | constraints/ |
@@ -86,8 +86,12 @@ clean checkout starts empty.
 
 ## Open items
 
-- Clock tree, hold repair, routing, GDS, final netlist and the whole sign-off
-  run have not been run on the design of record.
+- Routing, GDS, final netlist and the whole sign-off run have not been run
+  on the design of record. After the clock tree, the bank accumulate into the
+  macro write data misses setup by 40 ps (run c01).
+- The scheduler register written_delay_q is redundant, so its mutant
+  (number 96 of the default draw) survives every test. It is within the
+  mutant bars and is kept as it stands.
 - Four bank channels are over the 65% density of the floorplan plan. The
   kernel store region cuts the strips of two bank pairs short.
 - The four reset synchronizer flops with an asynchronous clear have no scan
