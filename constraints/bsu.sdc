@@ -9,7 +9,11 @@
 # Drivers and loads
 # ------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views for chip assembly leave the driver out, because the
+# model would otherwise count it into every arc.
+if {![info exists ::env(VIEW_CORNER)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 set_load 5  [all_outputs]
 set_load 10 [get_ports pix_out_*]

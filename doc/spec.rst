@@ -541,14 +541,20 @@ first synthesis sets.
 ======================  =======================  ====================================================
 Region                  x, y                     Contents
 ======================  =======================  ====================================================
-Input and control       0-91, 88-160             input registers, seed detector, scheduler, ring node
+Input and control       0-91, 86-118             input registers, seed detector, scheduler, ring node
 Raw ring                0-91, 0-86               4 raw ring macros in two facing pairs
-Kernel store            93-137, 38-122           2 by 2 macros facing a 10 um channel
+Kernel store            0-91, 118-160            4 macros in a row, two facing pairs, 10 um channels
 Bank rows               93-224, 0-34, 126-160    8 banks a row, four facing pairs, 16 um channels
-Bank strips             93-224, 34-42, 118-126   update registers and forwarding
-Lane array              138-224, 42-118          lanes and row rotation
+Bank strips             93-224, 34-50, 110-126   update registers and forwarding
+Lane array              93-224, 50-110           lanes and row rotation
 Correction and output   224-240, 0-160           gather end, correction, output registers
 ======================  =======================  ====================================================
+
+The kernel store sits in the north-west corner, so the lane array spans the
+whole middle band and every bank pair has a full 16 um strip. The bank logic
+takes about 430 um2 a pair after scan, which needs a strip of this depth to
+stay under 65% after hold repair. The kernel column register sits in the
+kernel channels and reaches the lanes through its one station at K2.
 
 Every macro is placed unrotated (R0) or mirrored about the y axis (MY), so
 that its M4 pins face its own channel. A channel holds its macros' read and

@@ -118,5 +118,11 @@ ci-bad: $(BUILD)/global.odb
 early: $(BUILD)/placed.odb
 	$(SIGNOFF) run signoff/bsu.toml --early build/flow/placed.odb
 
+# ------------------------------------------------------------------
+# Clock tree, routing and layout views
+# ------------------------------------------------------------------
+
+include $(ROOT)/flow/back.mk
+
 clean:
 	rm -rf $(BUILD)

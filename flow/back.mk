@@ -11,7 +11,7 @@ define stage
 	$(OPENROAD) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || (tail -30 $(BUILD)/$(1).log; exit 1)
 endef
 
-.PHONY: cts route eco finish gds
+.PHONY: cts groute route eco finish gds views
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -26,10 +26,16 @@ $(BUILD)/cts.odb: $(BUILD)/placed.odb $(ROOT)/flow/cts.tcl $(STAGE_SETUP)
 # Routing
 # ------------------------------------------------------------------
 
+# Global route and its repair are judged before the long detailed route.
+groute: $(BUILD)/antenna.odb
+
+$(BUILD)/antenna.odb: $(BUILD)/cts.odb $(ROOT)/flow/global_route.tcl $(STAGE_SETUP)
+	$(call stage,global_route)
+
 route: $(BUILD)/routed.odb
 
-$(BUILD)/routed.odb: $(BUILD)/cts.odb $(ROOT)/flow/route.tcl $(STAGE_SETUP)
-	$(call stage,route)
+$(BUILD)/routed.odb: $(BUILD)/antenna.odb $(ROOT)/flow/detail_route.tcl $(STAGE_SETUP)
+	$(call stage,detail_route)
 
 eco: $(BUILD)/eco.odb
 
@@ -75,3 +81,20 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
 		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 \
 		|| (tail -30 $(BUILD)/gds.log; exit 1)
 	! grep -E '^\[ERROR\]|WARNING.*(not found|ignored)' $(BUILD)/gds.log | grep -v 'Matches GDS_ALLOW_EMPTY'
+
+# ------------------------------------------------------------------
+# Views for chip assembly
+# ------------------------------------------------------------------
+
+views: $(BUILD)/bsu_slow.lib $(BUILD)/bsu_fast.lib $(BUILD)/bsu.lef $(BUILD)/bsu.sdc
+
+# One session a corner
+$(BUILD)/bsu_%.lib: $(BUILD)/final.odb $(ROOT)/flow/views.tcl $(STAGE_SETUP)
+	cd $(ROOT) && VIEW_CORNER=$* openroad -no_init -no_splash -threads $(THREADS) -exit flow/views.tcl \
+		> $(BUILD)/views_$*.log 2>&1 || (tail -30 $(BUILD)/views_$*.log; exit 1)
+
+$(BUILD)/bsu.lef: $(BUILD)/bsu_slow.lib
+
+# The functional constraints as chip assembly reads them
+$(BUILD)/bsu.sdc: $(ROOT)/constraints/bsu_func.sdc $(ROOT)/constraints/bsu.sdc
+	cat $^ > $@

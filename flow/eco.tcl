@@ -134,8 +134,6 @@ global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
 
 detailed_route \
     -output_drc           $build/eco_drc.rpt \
-    -bottom_routing_layer M2 \
-    -top_routing_layer    M7 \
     -droute_end_iter      64 \
     -verbose              1
 

@@ -153,22 +153,25 @@ foreach {index inst} [macros_of fakeram_256x128] {
 # Kernel store
 # ------------------------------------------------------------------
 
-# Two by two macros facing a 10 um channel, centred on the plan's region
+# One row of two facing pairs along the north edge of the west region, the
+# first pair in the north-west corner. The row leaves the middle band free for
+# the lanes and the full depth of every bank strip.
 set kernel_channel 10.0
-set kernel_x       [plan_x 93]
-set kernel_y       [expr {[plan_y 80] - $kernel_height}]
+set kernel_pair    [expr {2 * $kernel_width + $kernel_channel}]
+set kernel_pairs   [list 0.0 [expr {[plan_x 91] - $kernel_pair}]]
+set kernel_y       [expr {$core_height - $kernel_height}]
 
 foreach {index inst} [macros_of fakeram_256x64] {
-    set y     [expr {$kernel_y + ($index / 2) * $kernel_height}]
+    set x [lindex $kernel_pairs [expr {$index / 2}]]
     if {$index % 2 == 0} {
-        put_macro $inst $kernel_x $y MY
+        put_macro $inst $x $kernel_y MY
     } else {
-        put_macro $inst [expr {$kernel_x + $kernel_width + $kernel_channel}] $y R0
+        put_macro $inst [expr {$x + $kernel_width + $kernel_channel}] $kernel_y R0
     }
 }
-set kernel_box [list \
-    [expr {$kernel_x + $kernel_width}] $kernel_y \
-    [expr {$kernel_x + $kernel_width + $kernel_channel}] [expr {$kernel_y + 2 * $kernel_height}]]
+
+# The fence covers the row, its two channels and the gap between the pairs.
+set kernel_box [list 0.0 [expr {$kernel_y - 1.0}] [plan_x 91] $core_height]
 
 # ------------------------------------------------------------------
 # Prediction banks
@@ -181,12 +184,10 @@ set bank_pair    [expr {2 * $bank_width + $bank_channel}]
 set pair_pitch   [expr {([plan_x 224] - [plan_x 93]) / 4}]
 set row_y        [list 0.0 [expr {$core_height - $bank_height}]]
 
-# Strips at the channel mouths stop short of the kernel channel where they
-# would meet it. A kernel macro corner inside a pair's box is fixed and only
-# takes rows away.
-set keepout      1.0
-set strip_south  [expr {min([plan_y 42], [lindex $kernel_box 1] - $keepout)}]
-set strip_north  [expr {max([plan_y 118], [lindex $kernel_box 3] + $keepout)}]
+# Each pair's strip at its channel mouth is 16 um deep, which keeps the
+# bank logic under 65% of its fence after scan and hold repair.
+set strip_south [plan_y 50]
+set strip_north [plan_y 110]
 
 set bank_regions {}
 foreach {index inst} [macros_of fakeregfile_128x64] {
@@ -204,13 +205,10 @@ foreach {index inst} [macros_of fakeregfile_128x64] {
     # One box over the pair and its strip. The macros inside it are fixed,
     # so the cells fill the channel and the strip.
     set right [expr {$x + $bank_pair}]
-    set clipped [expr {$x < [lindex $kernel_box 2]}]
     if {$row == 0} {
-        set top [expr {$clipped ? $strip_south : [plan_y 42]}]
-        set box [list $x 0.0 $right $top]
+        set box [list $x 0.0 $right $strip_south]
     } else {
-        set bottom [expr {$clipped ? $strip_north : [plan_y 118]}]
-        set box [list $x $bottom $right $core_height]
+        set box [list $x $strip_north $right $core_height]
     }
     set channel_x [expr {$x + $bank_width + $bank_channel / 2}]
     lappend bank_regions [list $index [expr {$index + 1}] $box $channel_x]
@@ -222,6 +220,7 @@ foreach {index inst} [macros_of fakeregfile_128x64] {
 
 # Rows stop 1 um short of every macro, which keeps cells off the M4 pins.
 # Slivers between neighbouring macros are dropped, as no strap reaches them.
+set keepout 1.0
 cut_rows -halo_width_x $keepout -halo_width_y $keepout -row_min_width 5.0
 
 # ------------------------------------------------------------------
@@ -273,7 +272,7 @@ proc fence {name box prefixes} {
 # four macros, which are fixed.
 fence raw_ring [list 0.0 0.0 [plan_x 91] [plan_y 86]] [list "u_raw."]
 
-fence kernel_channel $kernel_box [list "u_kernel."]
+fence kernel_store $kernel_box [list "u_kernel."]
 
 foreach entry $bank_regions {
     lassign $entry left right box

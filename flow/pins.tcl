@@ -49,9 +49,11 @@ foreach inst [$pin_block getInsts] {
     }
 }
 
-# Pixels in on the west beside the input registers, out on the east
-set west_low [expr {$pin_core_y + 88 * [lindex $pin_scale 1]}]
-set_io_pin_constraint -region left:$west_low-$pin_height -pin_names [ports_matching {pix_in_*}]
+# Pixels in on the west between the raw ring and the kernel store, beside
+# the input registers; out on the east
+set west_low  [expr {$pin_core_y + 88 * [lindex $pin_scale 1]}]
+set west_high [expr {$pin_core_y + 116 * [lindex $pin_scale 1]}]
+set_io_pin_constraint -region left:$west_low-$west_high -pin_names [ports_matching {pix_in_*}]
 set_io_pin_constraint -region right:*                     -pin_names [ports_matching {pix_out_*}]
 
 # Ring, ring clock and resets over the control region on the north edge

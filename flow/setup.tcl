@@ -12,8 +12,14 @@ set flavors  {L R SL}
 # ------------------------------------------------------------------
 
 # Setup is judged at SS and hold at FF. The macros have one typical view,
-# which serves both corners.
-define_corners slow fast
+# which serves both corners. A timing view for chip assembly is written
+# with its own corner alone, since with both loaded the fast view takes
+# the slow clock-to-output delays.
+set corners {slow fast}
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corners $::env(VIEW_CORNER)
+}
+define_corners {*}$corners
 
 # The kit's FF library of simple gates is a later release than its SS one,
 # with extra arcs on XOR and half adder cells, and some of its output pins
@@ -22,6 +28,9 @@ suppress_message STA 1111
 suppress_message STA 1212
 
 foreach {corner kit} {slow SS fast FF} {
+    if {$corner ni $corners} {
+        continue
+    }
     foreach flavor $flavors {
         set lib $platform/lib/NLDM
         read_liberty -corner $corner $lib/asap7sc7p5t_AO_${flavor}VT_${kit}_nldm_211120.lib.gz

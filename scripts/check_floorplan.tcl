@@ -146,7 +146,7 @@ verdict pin_sides [expr {[llength $wrong] == 0}] \
 # Plan regions in the 240 by 160 um frame, scaled with the core
 set regions {
     fakeram_256x128    {{0 0 91 86}}
-    fakeram_256x64     {{93 38 137 122}}
+    fakeram_256x64     {{0 118 91 160}}
     fakeregfile_128x64 {{93 0 224 34} {93 126 224 160}}
 }
 

@@ -75,3 +75,59 @@ mode     = "func"
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.sync1_q", "u_core_reset.sync2_q"]
+modes  = ["func"]
+reason = "rst_n clears the two-flop synchronizer u_core_reset at once and is released on clk edges (Specification, section 5.2 Resets)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.sync1_q", "u_ring_reset.sync2_q"]
+modes  = ["func"]
+reason = "ring_rst_n clears the two-flop synchronizer u_ring_reset at once and is released on ring_clk edges (Specification, section 5.2 Resets)"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so each pin drives its domain's internal reset directly and the tester controls it (Specification, section 5.2 Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = [
+    "u_ctrl.u_registers.u_commit_handshake.request",
+    "u_ctrl.u_registers.u_kernel_handshake.request",
+    "u_ctrl.u_registers.u_snapshot_handshake.request",
+    "u_ctrl.u_core.u_commit_handshake.acknowledge",
+    "u_ctrl.u_core.u_kernel_handshake.acknowledge",
+    "u_ctrl.u_core.u_snapshot_handshake.acknowledge",
+    "u_input.configured",
+    "u_ctrl.u_core.commit_received",
+]
+reason = "four-phase requests and acknowledges and the configured and received flags are levels, each taken through a two-flop bsu_sync in the receiving domain (Specification, section 6.2 Handshakes)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.u_registers.commit_handover"]
+to     = ["u_ctrl.u_core.pending_q"]
+reason = "the commit hand-over register is held from request to acknowledge, and the pending register's clock gate opens only on the synchronized commit request (Specification, section 6.2 Handshakes)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.u_registers.kernel_column", "u_ctrl.u_registers.kernel_address"]
+to     = ["u_kernel.g_macro[*].u_ram.u_macro.wd_in", "u_kernel.g_macro[*].u_ram.u_macro.addr_in"]
+reason = "the kernel hand-over column and address are held from request to acknowledge, and the macros' write enable and address select follow only from the synchronized kernel request (Specification, section 6.2 Handshakes)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.u_core.snapshot"]
+to     = ["u_ctrl.u_registers.cnt_early_q", "u_ctrl.u_registers.cnt_long_q", "u_ctrl.u_registers.cnt_seeds_q", "u_ctrl.u_registers.cnt_bloom_q"]
+reason = "the snapshot register is held from capture until the request falls, and the counter registers' clock gate opens only on the synchronized snapshot acknowledge (Specification, section 6.2 Handshakes)"

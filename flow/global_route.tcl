@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# route.tcl : global route, repair, antennas and detailed route
+# global_route.tcl : global route, repair and antennas
 # ------------------------------------------------------------------
 
 source flow/setup.tcl
@@ -84,6 +84,39 @@ proc report_slack {stage} {
 # above the leaves, the trunk among them, run on M6 and M7.
 set_routing_layers -signal M2-M7 -clock M6-M7
 
+# In the first detailed route, most markers were end-of-line and short
+# markers on M2 and M3, where every cell pin is reached. Those layers keep
+# more room for pin access, and through-routes go higher. Over the macros
+# M6 is the only horizontal layer below M7, so the upper layers are derated
+# less than the platform's 25%.
+set_global_routing_layer_adjustment M2    0.45
+set_global_routing_layer_adjustment M3    0.30
+set_global_routing_layer_adjustment M4    0.20
+set_global_routing_layer_adjustment M5-M7 0.10
+
+# The tree builder gives every clock net above the leaves double spacing.
+# Where such a net congests, the global router drops the rule and runs all
+# its iterations again, one net at a time. The rule is kept on the trunks
+# and the root nets only.
+set kept {}
+foreach port {clk ring_clk} {
+    lappend kept [[$block findBTerm $port] getNet]
+}
+foreach root {clkbuf_0_clk clkbuf_0_ring_clk} {
+    set inst [$block findInst $root]
+    if {$inst ne "NULL"} {
+        lappend kept [[$inst getFirstOutput] getNet]
+    }
+}
+set dropped 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && $net ni $kept} {
+        $net setNonDefaultRule NULL
+        incr dropped
+    }
+}
+puts "Double spacing dropped from $dropped clock nets"
+
 # ------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------
@@ -158,59 +191,9 @@ if {$violations > 0} {
 save_stage antenna
 
 # ------------------------------------------------------------------
-# Detailed route
+# Reports
 # ------------------------------------------------------------------
 
-set route_options [list \
-    -output_drc             $build/route_drc.rpt \
-    -output_maze            $build/route_maze.log \
-    -bottom_routing_layer   M2 \
-    -top_routing_layer      M7 \
-    -droute_end_iter        64 \
-    -drc_report_iter_step   10 \
-    -verbose                1]
-detailed_route {*}$route_options
-
-# Wires that the router adds can break antenna rules again.
-set round 0
-while {[check_antennas -report_file $build/antenna_routed.rpt] > 0 && $round < 3} {
-    repair_antennas -iterations 5
-    detailed_route {*}$route_options
-    incr round
-}
-
-if {![design_is_routed]} {
-    error "unrouted nets remain after detailed route"
-}
-
-set markers 0
-if {[file exists $build/route_drc.rpt]} {
-    set stream [open $build/route_drc.rpt]
-    while {[gets $stream line] >= 0} {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr markers
-        }
-    }
-    close $stream
-}
-puts "Router DRC markers: $markers"
-
-global_connect
-save_stage routed
-
-# ------------------------------------------------------------------
-# Timing on extracted parasitics
-# ------------------------------------------------------------------
-
-# The database is saved first, because extraction drops the router's
-# patches. The one rule set serves both corners, read into each.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/routed.spef
-read_spef -corner slow $build/routed.spef
-read_spef -corner fast $build/routed.spef
-report_slack "detailed route"
-
-report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $build/routed_timing.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded >> $build/routed_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/routed_electrical.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $build/grouted_timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded >> $build/grouted_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/grouted_electrical.rpt
