@@ -34,14 +34,32 @@ RESULTS = $(BUILD)/orfs/results/asap7/bsu/base
 all: place image
 
 # ------------------------------------------------------------------
+# Stage inputs by content
+# ------------------------------------------------------------------
+
+# A stamp holds the hashes of one stage's inputs and is rewritten only when
+# one of them changes, so a file that is touched or checked out again
+# redoes nothing. Each stage depends on its stamp alone, and the stamp on
+# the stage before.
+$(BUILD)/%.inputs: FORCE
+	@mkdir -p $(BUILD)
+	@sha1sum $(IN_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+SETUP = $(ROOT)/flow/setup.tcl $(wildcard $(ROOT)/constraints/*.sdc)
+
+# ------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------
 
 synth: $(BUILD)/bsu_synth.v
 
-$(BUILD)/bsu_synth.v: $(DESIGN_JSON) $(ROOT)/flow/config.mk $(ROOT)/flow/flatten.tcl $(ROOT)/constraints/bsu_flow.sdc \
-		$(shell $(ROOT)/flow/sources.py $(DESIGN_JSON))
-	mkdir -p $(BUILD)
+IN_synth = $(DESIGN_JSON) $(ROOT)/flow/config.mk $(ROOT)/flow/flatten.tcl $(ROOT)/constraints/bsu_flow.sdc \
+	$(shell $(ROOT)/flow/sources.py $(DESIGN_JSON))
+
+$(BUILD)/bsu_synth.v: $(BUILD)/synth.inputs
 	rm -rf $(BUILD)/orfs
 	$(ORFS) synth > $(BUILD)/synth.log 2>&1 || (tail -30 $(BUILD)/synth.log; exit 1)
 	NETLIST_IN=$(RESULTS)/1_2_yosys.v NETLIST_OUT=$@ yosys -q -c $(ROOT)/flow/flatten.tcl -l $(BUILD)/flatten.log > /dev/null
@@ -53,26 +71,42 @@ $(BUILD)/bsu_synth.v: $(DESIGN_JSON) $(ROOT)/flow/config.mk $(ROOT)/flow/flatten
 
 floorplan: $(BUILD)/floorplan.odb
 
-SETUP = $(ROOT)/flow/setup.tcl $(wildcard $(ROOT)/constraints/*.sdc)
+IN_floorplan = $(BUILD)/bsu_synth.v $(ROOT)/flow/floorplan.tcl $(ROOT)/flow/pins.tcl $(SETUP)
+$(BUILD)/floorplan.inputs: $(BUILD)/bsu_synth.v
 
-$(BUILD)/floorplan.odb: $(BUILD)/bsu_synth.v $(ROOT)/flow/floorplan.tcl $(ROOT)/flow/pins.tcl $(SETUP)
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 	$(OPENROAD) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -30 $(BUILD)/floorplan.log; exit 1)
 
-$(BUILD)/taps.odb: $(BUILD)/floorplan.odb $(ROOT)/flow/taps.tcl
+IN_taps = $(BUILD)/floorplan.odb $(ROOT)/flow/taps.tcl $(SETUP)
+$(BUILD)/taps.inputs: $(BUILD)/floorplan.odb
+
+$(BUILD)/taps.odb: $(BUILD)/taps.inputs
 	$(OPENROAD) flow/taps.tcl > $(BUILD)/taps.log 2>&1 || (tail -30 $(BUILD)/taps.log; exit 1)
 
-$(BUILD)/grid.odb: $(BUILD)/taps.odb $(ROOT)/flow/grid.tcl
+IN_grid = $(BUILD)/taps.odb $(ROOT)/flow/grid.tcl $(SETUP)
+$(BUILD)/grid.inputs: $(BUILD)/taps.odb
+
+$(BUILD)/grid.odb: $(BUILD)/grid.inputs
 	$(OPENROAD) flow/grid.tcl > $(BUILD)/grid.log 2>&1 || (tail -30 $(BUILD)/grid.log; exit 1)
 
-$(BUILD)/scan.odb: $(BUILD)/grid.odb $(ROOT)/flow/scan.tcl
+IN_scan = $(BUILD)/grid.odb $(ROOT)/flow/scan.tcl $(SETUP)
+$(BUILD)/scan.inputs: $(BUILD)/grid.odb
+
+$(BUILD)/scan.odb: $(BUILD)/scan.inputs
 	$(OPENROAD) flow/scan.tcl > $(BUILD)/scan.log 2>&1 || (tail -30 $(BUILD)/scan.log; exit 1)
 
-$(BUILD)/global.odb: $(BUILD)/scan.odb $(ROOT)/flow/global_place.tcl $(ROOT)/flow/stitch.tcl $(ROOT)/flow/pins.tcl
+IN_global = $(BUILD)/scan.odb $(ROOT)/flow/global_place.tcl $(ROOT)/flow/stitch.tcl $(ROOT)/flow/pins.tcl $(SETUP)
+$(BUILD)/global.inputs: $(BUILD)/scan.odb
+
+$(BUILD)/global.odb: $(BUILD)/global.inputs
 	$(OPENROAD) flow/global_place.tcl > $(BUILD)/global_place.log 2>&1 || (tail -30 $(BUILD)/global_place.log; exit 1)
 
 place: $(BUILD)/placed.odb
 
-$(BUILD)/placed.odb: $(BUILD)/global.odb $(ROOT)/flow/place.tcl
+IN_placed = $(BUILD)/global.odb $(ROOT)/flow/place.tcl $(SETUP)
+$(BUILD)/placed.inputs: $(BUILD)/global.odb
+
+$(BUILD)/placed.odb: $(BUILD)/placed.inputs
 	$(OPENROAD) flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -30 $(BUILD)/place.log; exit 1)
 
 image: $(BUILD)/placed.png

@@ -3,7 +3,6 @@
 # ------------------------------------------------------------------
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-STAGE_SETUP  = $(ROOT)/flow/setup.tcl $(wildcard $(ROOT)/constraints/*.sdc)
 
 # Every stage but the GDS runs in its own OpenROAD session, with its log
 # beside its database.
@@ -19,7 +18,10 @@ endef
 
 cts: $(BUILD)/cts.odb
 
-$(BUILD)/cts.odb: $(BUILD)/placed.odb $(ROOT)/flow/cts.tcl $(STAGE_SETUP)
+IN_cts = $(BUILD)/placed.odb $(ROOT)/flow/cts.tcl $(SETUP)
+$(BUILD)/cts.inputs: $(BUILD)/placed.odb
+
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(call stage,cts)
 
 # ------------------------------------------------------------------
@@ -29,17 +31,26 @@ $(BUILD)/cts.odb: $(BUILD)/placed.odb $(ROOT)/flow/cts.tcl $(STAGE_SETUP)
 # Global route and its repair are judged before the long detailed route.
 groute: $(BUILD)/antenna.odb
 
-$(BUILD)/antenna.odb: $(BUILD)/cts.odb $(ROOT)/flow/global_route.tcl $(STAGE_SETUP)
+IN_groute = $(BUILD)/cts.odb $(ROOT)/flow/global_route.tcl $(SETUP)
+$(BUILD)/groute.inputs: $(BUILD)/cts.odb
+
+$(BUILD)/antenna.odb: $(BUILD)/groute.inputs
 	$(call stage,global_route)
 
 route: $(BUILD)/routed.odb
 
-$(BUILD)/routed.odb: $(BUILD)/antenna.odb $(ROOT)/flow/detail_route.tcl $(STAGE_SETUP)
+IN_route = $(BUILD)/antenna.odb $(ROOT)/flow/detail_route.tcl $(SETUP)
+$(BUILD)/route.inputs: $(BUILD)/antenna.odb
+
+$(BUILD)/routed.odb: $(BUILD)/route.inputs
 	$(call stage,detail_route)
 
 eco: $(BUILD)/eco.odb
 
-$(BUILD)/eco.odb: $(BUILD)/routed.odb $(ROOT)/flow/eco.tcl $(STAGE_SETUP)
+IN_eco = $(BUILD)/routed.odb $(ROOT)/flow/eco.tcl $(SETUP)
+$(BUILD)/eco.inputs: $(BUILD)/routed.odb
+
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	$(call stage,eco)
 
 # ------------------------------------------------------------------
@@ -49,7 +60,10 @@ $(BUILD)/eco.odb: $(BUILD)/routed.odb $(ROOT)/flow/eco.tcl $(STAGE_SETUP)
 finish: $(BUILD)/final.odb
 
 # The stage also writes the SPEF and a picture of the routed layout.
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/eco.odb $(ROOT)/flow/finish.tcl $(STAGE_SETUP)
+IN_finish = $(BUILD)/eco.odb $(ROOT)/flow/finish.tcl $(SETUP)
+$(BUILD)/finish.inputs: $(BUILD)/eco.odb
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/finish.inputs
 	$(call stage,finish)
 
 gds: $(BUILD)/final.gds
@@ -89,7 +103,10 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
 views: $(BUILD)/bsu_slow.lib $(BUILD)/bsu_fast.lib $(BUILD)/bsu.lef $(BUILD)/bsu.sdc
 
 # One session a corner
-$(BUILD)/bsu_%.lib: $(BUILD)/final.odb $(ROOT)/flow/views.tcl $(STAGE_SETUP)
+IN_views = $(BUILD)/final.odb $(ROOT)/flow/views.tcl $(SETUP)
+$(BUILD)/views.inputs: $(BUILD)/final.odb
+
+$(BUILD)/bsu_%.lib: $(BUILD)/views.inputs
 	cd $(ROOT) && VIEW_CORNER=$* openroad -no_init -no_splash -threads $(THREADS) -exit flow/views.tcl \
 		> $(BUILD)/views_$*.log 2>&1 || (tail -30 $(BUILD)/views_$*.log; exit 1)
 

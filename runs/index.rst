@@ -10,14 +10,17 @@ Every run that decided something is listed below, with the stage it
 reached. Slack is at the slow corner for setup and the fast corner for hold,
 in ps. A dash means the stage did not produce the figure.
 
-=====  ============  ======  =============  =======  =======  ========  =====  ===========  ===============================
-Run    Commit        LANES   Stage reached  WNS      TNS      Hold WNS  Ovfl.  DRC          Area (um2, cells + macros)
-=====  ============  ======  =============  =======  =======  ========  =====  ===========  ===============================
-r01    69728c9       16, 8   synthesis      -        -        -         -      -            21,475 / 19,922
-p01    69728c9       16      placement      +1.87    0        -10.70    -      -            22,697 (design area)
-p02    bc9d04f       8       placement      -4.10    -11.0    -10.65    -      -            21,223 (design area)
-c01    37e4e3e       8       clock tree     -40.37   -714.37  +0.24     -      -            not recorded
-=====  ============  ======  =============  =======  =======  ========  =====  ===========  ===============================
+=====  ============  ======  =============  =======  =========  ========  =====  ===========  ===============================
+Run    Commit        LANES   Stage reached  WNS      TNS        Hold WNS  Ovfl.  DRC          Area (um2, cells + macros)
+=====  ============  ======  =============  =======  =========  ========  =====  ===========  ===============================
+r01    69728c9       16, 8   synthesis      -        -          -         -      -            21,475 / 19,922
+p01    69728c9       16      placement      +1.87    0          -10.70    -      -            22,697 (design area)
+p02    bc9d04f       8       placement      -4.10    -11.0      -10.65    -      -            21,223 (design area)
+c01    37e4e3e       8       clock tree     -40.37   -714.37    +0.24     -      -            not recorded
+g01    37e4e3e       8       global route   -1,584   -419,506   -36.38    0      -            stopped after repair
+p03    7b26c5a       8       placement      +0.81    0          -11.68    -      -            21,171 (design area)
+c02    7b26c5a       8       clock tree     +0.91    0          +7.58     -      -            -
+g02    7b26c5a       8       global route   +3.25    0          +7.70     0      -            -
+=====  ============  ======  =============  =======  =========  ========  =====  ===========  ===============================
 
-The records are r01_first_synthesis.rst, p01_p02_placement.rst and
-c01_clock_tree.rst.
+Each run has a record in this folder, named after the run.
