@@ -37,6 +37,85 @@ synth place image check early:
 	$(FLOW) $@
 
 # ------------------------------------------------------------------
+# Own targets and bus plan of the routed design
+# ------------------------------------------------------------------
+
+ROUTED      = build/flow
+ROUTED_TCL  = BUILD=$(ROUTED) openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: targets targets-bad bus-plan bus-plan-bad
+
+# Utilization, outline, pin sides, insertion delay and SLVT share on the
+# final database, with the per-pin insertion list beside it
+targets:
+	$(ROUTED_TCL) scripts/report_targets.tcl 2>&1 | tee $(ROUTED)/targets.log
+
+# A damaged copy of the final database and a floorplan that is not there.
+# The report must reject each fault.
+targets-bad:
+	$(ROUTED_TCL) scripts/damage_targets.tcl > $(ROUTED)/damage_targets.log 2>&1
+	export TARGET_ODB=$(ROUTED)/damaged_final.odb FLOORPLAN_ODB=$(ROUTED)/absent_floorplan.odb \
+		INSERTION_REPORT=$(ROUTED)/insertion_damaged.rpt; \
+		! ($(ROUTED_TCL) scripts/report_targets.tcl > $(ROUTED)/targets_damaged.log 2>&1)
+	grep '^FAIL utilization:.*not found' $(ROUTED)/targets_damaged.log
+	grep '^FAIL outline:' $(ROUTED)/targets_damaged.log
+	grep '^FAIL pin_sides:.*pix_in_ret0\[0\] on north' $(ROUTED)/targets_damaged.log
+	grep '^FAIL clock_pins:.*u_kernel\.g_macro\[0\]\.u_ram\.u_macro/clk' $(ROUTED)/targets_damaged.log
+	grep '^FAIL insertion_macro:.*g_bank\[15\]\.u_bank\.u_ram\.u_macro/wclk' $(ROUTED)/targets_damaged.log
+	grep '^FAIL slvt_share:' $(ROUTED)/targets_damaged.log
+
+# Each bus of the specification's bus plan, traced in the final netlist and
+# measured on its routed wires, with a table for the run record
+bus-plan:
+	$(ROUTED_TCL) scripts/bus_plan.tcl 2>&1 | tee $(ROUTED)/bus_plan.log
+
+# One kernel column net loses its wire, and a faulty copy of the plan
+# states a wrong station count, wrong layers and leaves a bus out.
+bus-plan-bad:
+	$(ROUTED_TCL) scripts/damage_bus.tcl > $(ROUTED)/damage_bus.log 2>&1
+	export TARGET_ODB=$(ROUTED)/damaged_bus.odb BUS_PLAN=tests/cases/bus_plan_faults.rst \
+		BUS_TABLE=$(ROUTED)/bus_plan_damaged.rst; \
+		! ($(ROUTED_TCL) scripts/bus_plan.tcl > $(ROUTED)/bus_plan_damaged.log 2>&1)
+	grep '^FAIL plan_buses:.*not in the plan: kernel load' $(ROUTED)/bus_plan_damaged.log
+	grep '^FAIL bus_raw_write:.*stations [0-9 to]* against 2' $(ROUTED)/bus_plan_damaged.log
+	grep '^FAIL bus_pixel_output:.*on M8-M9, 75% needed' $(ROUTED)/bus_plan_damaged.log
+	grep '^FAIL bus_kernel_column:.*nets not routed: 1 (' $(ROUTED)/bus_plan_damaged.log
+
+# ------------------------------------------------------------------
+# Scan shift and four-state checks
+# ------------------------------------------------------------------
+
+OWN_CHECKS    = build/own_checks
+SCAN_NETLIST ?= build/flow/final.v
+
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad
+
+scan-shift:
+	mkdir -p $(OWN_CHECKS)
+	tclsh scripts/scan_shift.tcl -netlist $(SCAN_NETLIST) -build $(OWN_CHECKS)/scan | tee $(OWN_CHECKS)/scan_shift.log
+
+# A copy with chain 5 cut open must fail on that chain alone.
+scan-shift-bad:
+	mkdir -p $(OWN_CHECKS)
+	! tclsh scripts/scan_shift.tcl -netlist $(SCAN_NETLIST) -faults tests/cases/scan_faults.txt \
+		-build $(OWN_CHECKS)/scan_bad > $(OWN_CHECKS)/scan_shift_bad.log
+	grep '^FAIL trace chain  5 ' $(OWN_CHECKS)/scan_shift_bad.log
+	grep '^FAIL shift chain  5 .* measured *none ' $(OWN_CHECKS)/scan_shift_bad.log
+	test $$(grep -c '^PASS shift chain' $(OWN_CHECKS)/scan_shift_bad.log) -eq 15
+
+four-state:
+	mkdir -p $(OWN_CHECKS)
+	tclsh scripts/four_state.tcl -build $(OWN_CHECKS)/four_state | tee $(OWN_CHECKS)/four_state.log
+
+# A copy whose output column start has no reset must fail on that port alone.
+four-state-bad:
+	mkdir -p $(OWN_CHECKS)
+	! tclsh scripts/four_state.tcl -build $(OWN_CHECKS)/four_state_bad \
+		-faults tests/cases/four_state_faults.txt > $(OWN_CHECKS)/four_state_bad.log
+	grep '^FAIL pix_out_col_start ' $(OWN_CHECKS)/four_state_bad.log
+	test $$(grep -c '^PASS ' $(OWN_CHECKS)/four_state_bad.log) -eq 6
+
+# ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
@@ -46,7 +125,7 @@ synth place image check early:
 ci:
 	$(FLOW) ci ci-bad check check-bad early
 
-test: bench ci
+test: bench four-state four-state-bad ci
 
 clean:
 	$(FLOW) clean

@@ -2,8 +2,8 @@
 // ICGx1_ASAP7_75t_R.v : clock gate model for own simulations
 // ------------------------------------------------------------------
 
-// Used only by the project's own Verilator runs. The sign-off tool
-// brings its own model of the kit cell.
+// Used only by the project's own simulations (Verilator and Icarus). The
+// sign-off tool brings its own model of the kit cell.
 module ICGx1_ASAP7_75t_R (
     input  CLK,
     input  ENA,
