@@ -12,9 +12,11 @@ BSU Design Review
 The plan was read against the requirements by reviewers who had no part in
 it, who worked concrete cases through it and recomputed its budgets. A second
 reading of the plan followed, and the specification was written with the
-fixes of both. Findings made while writing the specification are listed
-last. Each row names the failing case, its severity, the fix, and the run or
-test that covers it. Bench runs are named by their ``+test`` argument.
+fixes of both. Findings made while writing the specification follow, and
+changes to the architecture during implementation, reviewed in the same way,
+are listed last. Each row names the failing case, its severity, the fix, and
+the run or test that covers it. Bench runs are named by their ``+test``
+argument.
 
 2 First review
 ==============
@@ -44,9 +46,9 @@ E4    A core reset alone leaves the core on defaults while   serious   The core 
       the ring reads back the programmed values                        with a commit, pixels are ignored until it is applied
 E5    Back-to-back kernel loads at 8 lanes overwrite         serious   Hand-over registers; a busy hand-over drops the command     bench ``handshakes``
       staging while the core still writes from it                      and sets a sticky overrun bit
-B1    A 10 um bank channel is 78 to 98% full before          serious   16 um channels and 8 um strips at their mouths, planned     floorplan check, p02 (open)
+B1    A 10 um bank channel is 78 to 98% full before          serious   16 um channels and strips at their mouths, planned          floorplan check, p03 (see A2)
       growth                                                           density under 65%
-B2    The lane array is 60% full beside empty regions        minor     Lane array widened to 138-224 um                            floorplan check, p02
+B2    The lane array is 60% full beside empty regions        minor     Lane array widened; 93-224 um since A2                      floorplan check, p03
 B3    Banks have 40 macro clock pins, not 24                 minor     All 40 pins hung on the register tree; only read clocks     insertion delay report
                                                                        may be early
 B4    The clock root and pin fall on blocked space           minor     Clock enters over a bank channel; root placed by script     clock tree report
@@ -99,4 +101,24 @@ S4    A core reset between the arrival of the answering      serious   The core 
       commit and the column start that applies it leaves               when it sees that flag low after its answer
       the core unconfigured, since the ring answers once
       per fall of the configured flag
+====  =====================================================  ========  ==========================================================  ===================================
+
+5 Architecture changes
+======================
+
+The changes made to the architecture after the specification are listed
+below.
+
+====  =====================================================  ========  ==========================================================  ===================================
+ID    Failing case                                           Severity  Fix                                                         Covered by
+====  =====================================================  ========  ==========================================================  ===================================
+A1    The bank accumulate shares its cycle with the setup    serious   Write data register at K9 and macro write at K10, within    all bench runs, bench ``cases``,
+      and hold buffering of the macro's write pins, and                the 10-cycle bound. The forwarding select compares three    latency bench, flow timing after
+      misses setup by about 40 ps at the slow corner                   previous writes and takes the newest match.                 the clock tree (open)
+      after the first clock tree
+A2    The bank fences are 66 to 81% full after placement,    serious   Kernel store moved to the north-west corner as one row of   floorplan check, runs p03 and g02
+      so repair buffers are legalized up to 88 um outside              two facing pairs; every bank strip 16 um deep; lane array
+      them and setup falls to -1,584 ps after repair on                across the middle band. Bank fences 44 to 45% full
+      global route (run g01). The kernel store cuts the
+      strips of two bank pairs to nothing
 ====  =====================================================  ========  ==========================================================  ===================================

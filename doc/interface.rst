@@ -119,7 +119,7 @@ Two commits before a column start               The later one replaces the first
 Correction read-and-clear against updates       Both run in one bank pipeline in issue order. The
 in one bank                                     correction of (c, r) is issued after every update that
                                                 can reach it, and no update reaches it afterwards.
-Two updates of one word within two cycles       The later update reads the earlier one's result through
+Two updates of one word within three cycles     The later update reads the earlier one's result through
                                                 the forwarding select. Both contributions count.
 Update and slot clear of one word               Issue order. A slot clear only touches a slot that no
                                                 seed writes until column c + 9 starts.

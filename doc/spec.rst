@@ -49,7 +49,7 @@ Prediction window                  16 columns
 Raw delay                          4 columns
 Lanes (``LANES``)                  8 (16 also supported)
 Kernel reads per seed              14 (7 at 16 lanes)
-Update latency                     9 cycles, kernel read to bank write
+Update latency                     10 cycles, kernel read to bank write
 Pixel latency                      48 cycles, (c+4, r) in to (c, r) out
 SRAM macros                        24
 =================================  ===================================
@@ -242,9 +242,9 @@ E0+1           raw ring macro (c mod 4) reads row r (column c - 4)
 E0+2           raw ring macro (c mod 4) writes row r (column c)
 E0+1 to E0+3   seed detector: bins, estimate
 E0+4+i         kernel read i samples its address (i = 0 to T - 1)
-E0+13+i        bank write of the updates from kernel read i
+E0+14+i        bank write of the updates from kernel read i
 E0+32          correction op issues (bank read at E0+39)
-E0+41          bank write that clears the retired entry
+E0+42          bank write that clears the retired entry
 E0+48          output registers load pixel (c - 4, r)
 =============  ==================================================
 
@@ -256,9 +256,9 @@ seed issues no reads, but keeps its place in the schedule.
 4.2 Update path
 ---------------
 
-The update path from kernel read to bank write takes nine edges, one below
-the limit of ten. The stages are listed below, counted from edge K0 at which
-the kernel macros sample the address.
+The update path from kernel read to bank write takes ten edges, which is the
+limit. The stages are listed below, counted from edge K0 at which the kernel
+macros sample the address.
 
 =====  =========================================  ==================
 Edge   Register or event                          Location
@@ -272,7 +272,8 @@ K5     rotation output, 16 ports of 41 bits       lane array edge
 K6     bank update register, drives read address  bank strip
 K7     bank macro samples the read address        bank
 K8     read data register, 64 bits                bank channel
-K9     bank macro samples the write data          bank
+K9     write data register, 64 bits               bank channel
+K10    bank macro samples the write data          bank
 =====  =========================================  ==================
 
 With L lanes, lane l carries tap t = l + L * h in phase h. The row rotation
@@ -290,17 +291,21 @@ s = c mod 16. Each bank is a 128-word by 64-bit two-port macro, addressed by
 
 Every bank runs one operation a cycle through the same pipeline, in the order
 of issue: an update, the correction's read-and-clear, or a slot clear. Each
-operation reads the word at K7 and writes the whole word at K9, so a second
-operation on the same word within two cycles would read stale data. The
-accumulate stage therefore compares the word address with those of the two
+operation reads the word at K7 and writes the whole word at K10, so a second
+operation on the same word within three cycles would read stale data. The
+accumulate stage therefore compares the word address with those of the three
 previous writes and takes the newest match in place of the read data. The
 accumulate, from the read data register through this forwarding select, the
-18-bit add and the class compare to the write data, closes in one cycle.
+18-bit add and the class compare to the write data register, closes in one
+cycle. The write data register leaves the next cycle to the macro's write
+pins and their hold buffers.
 
 Forwarding is needed in normal operation. A profile column visits image
 columns in ascending order, so the two halves of one word are updated one
 cycle apart at 16 lanes and two cycles apart at 8 lanes. The two seeds of one
-pixel update the same entry 7 (14) cycles apart, outside the window.
+pixel update the same entry 7 (14) cycles apart, outside the window. A slot
+clear in a free cycle can follow a correction on the same word by one to
+three cycles, and the forwarding select covers it in the same way.
 
 4.4 Free bank cycles and the clear sweep
 ----------------------------------------
@@ -568,8 +573,8 @@ every region after hold repair.
 feeds a tree whose root is placed in free rows near the die centre. The 40
 macro clock pins are hung on the register tree after it is built. Read
 clocks may be taken early against their flip-flops to meet the macros' 50 ps
-hold time. Write clocks may not, because the one-cycle accumulate feeds the
-write port.
+hold time. Write clocks are balanced with the flip-flops of their own bank,
+because the write data register leaves the write pins a whole cycle.
 
 7.4 Power grid
 --------------

@@ -40,10 +40,11 @@ all: place image
 # A stamp holds the hashes of one stage's inputs and is rewritten only when
 # one of them changes, so a file that is touched or checked out again
 # redoes nothing. Each stage depends on its stamp alone, and the stamp on
-# the stage before.
+# the stage before. The hashes are kept without their paths, so that a
+# build folder can be moved.
 $(BUILD)/%.inputs: FORCE
 	@mkdir -p $(BUILD)
-	@sha1sum $(IN_$*) > $@.new
+	@sha1sum $(IN_$*) | cut -c1-40 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:

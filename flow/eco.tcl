@@ -98,6 +98,15 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The routed database keeps no global routes, which the repair's buffering
+# builds its trees on, so every net is routed globally again first, with
+# the adjustments of the global route stage. The detailed wires stay.
+set_global_routing_layer_adjustment M2    0.45
+set_global_routing_layer_adjustment M3    0.30
+set_global_routing_layer_adjustment M4    0.20
+set_global_routing_layer_adjustment M5-M7 0.10
+global_route -congestion_iterations 30
+
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5

@@ -106,9 +106,6 @@ module bsu_bank (
     // Read data and forwarding match (K8)
     // ------------------------------------------------------------------
 
-    logic        write_enable;
-    logic [6:0]  write_address;
-    logic [63:0] write_data;
     logic [63:0] macro_data;
     logic        data_load;
     logic        data_clk;
@@ -121,17 +118,22 @@ module bsu_bank (
     logic [17:0] accumulate_value_q;
     logic [3:0]  accumulate_magnitude_q;
     logic [9:0]  accumulate_range_q;
+    logic        match_write;
     logic        match_newer;
     logic        match_older;
+    logic        from_write;
     logic        from_newer;
     logic        from_older;
     logic        from_read;
     logic        keep_low;
     logic        keep_high;
-    logic [5:0]  select_q;
-    logic [5:0]  keep_q;
+    logic [7:0]  select_q;
+    logic [7:0]  keep_q;
     logic        update_low_q;
     logic        update_high_q;
+    logic        write_valid_q;
+    logic [6:0]  write_address_q;
+    logic [63:0] write_data_q;
     logic        forward_newer_valid_q;
     logic [6:0]  forward_newer_address_q;
     logic [63:0] forward_newer_data_q;
@@ -143,9 +145,9 @@ module bsu_bank (
         .read_enable   (read_enable),
         .read_address  (read_address),
         .read_data     (macro_data),
-        .write_enable  (write_enable),
-        .write_address (write_address),
-        .write_data    (write_data)
+        .write_enable  (write_valid_q),
+        .write_address (write_address_q),
+        .write_data    (write_data_q)
     );
 
     assign data_load = read_valid_q & !read_zero_q;
@@ -178,12 +180,15 @@ module bsu_bank (
 
     // The forwarding compare and the half selects are made a cycle early,
     // so that the accumulate starts from registered one-hot selects. The
-    // compare is against the two writes that the read at K7 does not see.
-    assign match_newer = accumulate_valid_q & (read_address_q == accumulate_address_q);
+    // read at K7 misses the three writes still ahead of the macro. Each is
+    // compared one stage before the register it is taken from.
+    assign match_write = accumulate_valid_q & (read_address_q == accumulate_address_q);
+    assign match_newer = write_valid_q & (read_address_q == write_address_q);
     assign match_older = forward_newer_valid_q & (read_address_q == forward_newer_address_q);
-    assign from_newer = match_newer;
-    assign from_older = !match_newer & match_older;
-    assign from_read = !match_newer & !match_older;
+    assign from_write = match_write;
+    assign from_newer = !match_write & match_newer;
+    assign from_older = !match_write & !match_newer & match_older;
+    assign from_read = !match_write & !match_newer & !match_older;
     assign keep_low = read_half_q & !read_zero_q;
     assign keep_high = !read_half_q & !read_zero_q;
 
@@ -194,24 +199,28 @@ module bsu_bank (
         accumulate_value_q <= read_value_q;
         accumulate_magnitude_q <= read_magnitude_q;
         accumulate_range_q <= read_range_q;
-        select_q[0] <= from_newer & !read_half_q;
-        select_q[1] <= from_newer & read_half_q;
-        select_q[2] <= from_older & !read_half_q;
-        select_q[3] <= from_older & read_half_q;
-        select_q[4] <= from_read & !read_half_q;
-        select_q[5] <= from_read & read_half_q;
-        keep_q[0] <= from_newer & keep_low;
-        keep_q[1] <= from_newer & keep_high;
-        keep_q[2] <= from_older & keep_low;
-        keep_q[3] <= from_older & keep_high;
-        keep_q[4] <= from_read & keep_low;
-        keep_q[5] <= from_read & keep_high;
+        select_q[0] <= from_write & !read_half_q;
+        select_q[1] <= from_write & read_half_q;
+        select_q[2] <= from_newer & !read_half_q;
+        select_q[3] <= from_newer & read_half_q;
+        select_q[4] <= from_older & !read_half_q;
+        select_q[5] <= from_older & read_half_q;
+        select_q[6] <= from_read & !read_half_q;
+        select_q[7] <= from_read & read_half_q;
+        keep_q[0] <= from_write & keep_low;
+        keep_q[1] <= from_write & keep_high;
+        keep_q[2] <= from_newer & keep_low;
+        keep_q[3] <= from_newer & keep_high;
+        keep_q[4] <= from_older & keep_low;
+        keep_q[5] <= from_older & keep_high;
+        keep_q[6] <= from_read & keep_low;
+        keep_q[7] <= from_read & keep_high;
         update_low_q <= !read_half_q & !read_clear_q & !read_zero_q;
         update_high_q <= read_half_q & !read_clear_q & !read_zero_q;
     end
 
     // ------------------------------------------------------------------
-    // Accumulate and write (K9)
+    // Accumulate (K8 to K9)
     // ------------------------------------------------------------------
 
     logic [31:0] current_entry;
@@ -224,13 +233,14 @@ module bsu_bank (
     logic        sum_carry;
     logic        stronger;
     logic [31:0] updated_entry;
+    logic [63:0] updated_word;
 
     // forwarding select, newest first, with the half
-    assign current_entry = ({32{select_q[0]}} & forward_newer_data_q[31:0]) | ({32{select_q[1]}} & forward_newer_data_q[63:32]) | ({32{select_q[2]}} & forward_older_data_q[31:0]) | ({32{select_q[3]}} & forward_older_data_q[63:32]) | ({32{select_q[4]}} & read_data_q[31:0]) | ({32{select_q[5]}} & read_data_q[63:32]);
+    assign current_entry = ({32{select_q[0]}} & write_data_q[31:0]) | ({32{select_q[1]}} & write_data_q[63:32]) | ({32{select_q[2]}} & forward_newer_data_q[31:0]) | ({32{select_q[3]}} & forward_newer_data_q[63:32]) | ({32{select_q[4]}} & forward_older_data_q[31:0]) | ({32{select_q[5]}} & forward_older_data_q[63:32]) | ({32{select_q[6]}} & read_data_q[31:0]) | ({32{select_q[7]}} & read_data_q[63:32]);
 
     // other half of the word, or zero for a sweep
-    assign kept_low = ({32{keep_q[0]}} & forward_newer_data_q[31:0]) | ({32{keep_q[2]}} & forward_older_data_q[31:0]) | ({32{keep_q[4]}} & read_data_q[31:0]);
-    assign kept_high = ({32{keep_q[1]}} & forward_newer_data_q[63:32]) | ({32{keep_q[3]}} & forward_older_data_q[63:32]) | ({32{keep_q[5]}} & read_data_q[63:32]);
+    assign kept_low = ({32{keep_q[0]}} & write_data_q[31:0]) | ({32{keep_q[2]}} & forward_newer_data_q[31:0]) | ({32{keep_q[4]}} & forward_older_data_q[31:0]) | ({32{keep_q[6]}} & read_data_q[31:0]);
+    assign kept_high = ({32{keep_q[1]}} & write_data_q[63:32]) | ({32{keep_q[3]}} & forward_newer_data_q[63:32]) | ({32{keep_q[5]}} & forward_older_data_q[63:32]) | ({32{keep_q[7]}} & read_data_q[63:32]);
 
     assign current_value = current_entry[17:0];
     assign current_magnitude = current_entry[21:18];
@@ -254,13 +264,39 @@ module bsu_bank (
     assign updated_entry[17:0] = sum | {18{sum_carry}};
 
     // A clear writes zero to its half and a sweep to the whole word.
-    assign write_enable = accumulate_valid_q;
-    assign write_address = accumulate_address_q;
-    assign write_data[31:0] = ({32{update_low_q}} & updated_entry) | kept_low;
-    assign write_data[63:32] = ({32{update_high_q}} & updated_entry) | kept_high;
+    assign updated_word[31:0] = ({32{update_low_q}} & updated_entry) | kept_low;
+    assign updated_word[63:32] = ({32{update_high_q}} & updated_entry) | kept_high;
 
     // ------------------------------------------------------------------
-    // Forwarding registers
+    // Write register (K9)
+    // ------------------------------------------------------------------
+
+    // The macro samples the write at K10. The register keeps the write
+    // pins' setup and hold buffering out of the accumulate cycle.
+    logic write_clk;
+
+    bsu_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (accumulate_valid_q),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            write_valid_q <= 1'b0;
+        end else begin
+            write_valid_q <= accumulate_valid_q;
+        end
+    end
+
+    always_ff @(posedge write_clk) begin
+        write_address_q <= accumulate_address_q;
+        write_data_q <= updated_word;
+    end
+
+    // ------------------------------------------------------------------
+    // Forwarding registers (K10, K11)
     // ------------------------------------------------------------------
 
     logic newer_clk;
@@ -268,7 +304,7 @@ module bsu_bank (
 
     bsu_clock_gate u_newer_gate (
         .clk         (clk),
-        .enable      (accumulate_valid_q),
+        .enable      (write_valid_q),
         .test_enable (scan_en),
         .gated_clk   (newer_clk)
     );
@@ -284,13 +320,13 @@ module bsu_bank (
         if (reset) begin
             forward_newer_valid_q <= 1'b0;
         end else begin
-            forward_newer_valid_q <= accumulate_valid_q;
+            forward_newer_valid_q <= write_valid_q;
         end
     end
 
     always_ff @(posedge newer_clk) begin
-        forward_newer_address_q <= write_address;
-        forward_newer_data_q <= write_data;
+        forward_newer_address_q <= write_address_q;
+        forward_newer_data_q <= write_data_q;
     end
 
     always_ff @(posedge older_clk) begin

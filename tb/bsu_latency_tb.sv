@@ -170,12 +170,14 @@ module bsu_latency_tb;
     // an update write: a bank write that is neither a clear nor the sweep
     for (genvar b = 0; b < 16; b++) begin : g_watch
         int latency;
+        bit write_update = 1'b0;
 
+        // The write register holds an operation one cycle after its
+        // accumulate, so its clear flags are taken at the negedge before.
         always @(negedge clk) begin
             if (dut.u_banks.g_bank[b].u_bank.u_ram.write_enable &&
                 !dut.u_banks.g_bank[b].u_bank.u_ram.hold &&
-                !dut.u_banks.g_bank[b].u_bank.accumulate_clear_q &&
-                !dut.u_banks.g_bank[b].u_bank.accumulate_zero_q) begin
+                write_update) begin
                 if (pending[b].size() == 0) begin
                     fail($sformatf("bank %0d written with no update owed", b));
                 end else begin
@@ -185,6 +187,8 @@ module bsu_latency_tb;
                         worst = latency;
                 end
             end
+            write_update = !dut.u_banks.g_bank[b].u_bank.accumulate_clear_q &&
+                             !dut.u_banks.g_bank[b].u_bank.accumulate_zero_q;
         end
     end
 

@@ -884,6 +884,53 @@ module bsu_tb;
     // Test: directed cases
     // ------------------------------------------------------------------
 
+    // A slot clear that issues one or three cycles after the correction of
+    // row b, on the same bank word, reads the word that the correction is
+    // still writing. Column c - 5 has 16 rows and columns c - 4 to c - 1
+    // one row each, so the clear of slot c - 5 queues behind four others.
+    // Bench column n is core column n + 1 in this run. Column c is put at
+    // core slot 3, which makes slot c - 5 the last of the five to be taken
+    // and puts it in one word with slot c - 4. The seeds of column c leave
+    // each pixel three free cycles at 8 lanes. The idle cycles before
+    // column c that bring the clear to row b were found by simulation at 8
+    // lanes. The retired entry must not come back 16 columns later.
+    task automatic clear_after_correction(int row, int cycles, settings_t s);
+        string name;
+        int    idle;
+        int    base;
+        name = $sformatf("slot clear %0d cycles after the correction of row %0d", cycles, row);
+        idle = 8 + 3 * (15 - row) + ((row < 5) ? 1 : 0) + ((cycles == 1) ? 2 : 0);
+        step(name);
+        bsu_stimulus::seeds.delete();
+        special.delete();
+        while ((bench_column + 5) % 16 != 2)
+            column(1);
+        base = bench_column + 5;
+
+        // seeds and victim
+        add_seed(base - 5, row, 0, 16'd18000, 8'd0, s);
+        add_seed(base - 5, row, 1, 16'd18000, 8'd0, s);
+        for (int n = 1; n <= 4; n++) begin
+            add_seed(base - n, 0, 0, 16'd18000, 8'd0, s);
+            add_seed(base - n, 0, 1, 16'd18000, 8'd0, s);
+        end
+        for (int r = 0; r < 18; r++) begin
+            add_seed(base, r, 0, 16'd17000, 8'd0, s);
+            add_seed(base, r, 1, 16'd17000, 8'd0, s);
+        end
+        set_return(base + 12, row, 0, bsu_stimulus::victim_return(16'd18000, 12'd1000));
+
+        // columns c - 5 to c + 16
+        column(16);
+        repeat (4)
+            column(1);
+        column(ROWS, 0, PIXEL_SPACING + idle);
+        for (int c = 1; c <= 16; c++)
+            column((c == 12 || c == 16) ? 16 : 1);
+        drain();
+        expect_passed(name, base + 12, row, 0);
+    endtask
+
     task automatic test_cases();
         settings_t s = bsu_stimulus::enabled_settings();
         settings_t o1;
@@ -1168,30 +1215,11 @@ module bsu_tb;
             bsu_log::fail($sformatf("testbench: entry for tap 7 is %08h", entry));
         expect_corrected("class through tap 7", base + 3, 20, 0, 12'(1000 - entry[17:0]), 1'b0);
 
-        // A queued slot clear that issues right after the correction of
-        // row 4 reads the word that the correction is writing. Column c - 1
-        // has one row, and the clear of c - 5 waits for that of c - 6 until
-        // row 4 of column c. The retired entry must not come back 16
-        // columns later.
-        step("slot clear after a correction");
-        bsu_stimulus::seeds.delete();
-        special.delete();
-        if (bench_column % 2 != 0)
-            column(16);
-        base = bench_column + 2;
-        add_seed(base - 1, 0, 0, 16'd18000, 8'd0, sc);
-        add_seed(base - 1, 0, 1, 16'd18000, 8'd0, sc);
-        for (int r = 0; r < 5; r++) begin
-            add_seed(base, r, 0, 16'd17000, 8'd0, sc);
-            add_seed(base, r, 1, 16'd17000, 8'd0, sc);
+        // a slot clear one and three cycles after a correction, every bank
+        for (int row = 0; row < 16; row++) begin
+            clear_after_correction(row, 1, sc);
+            clear_after_correction(row, 3, sc);
         end
-        set_return(base + 12, 4, 0, bsu_stimulus::victim_return(16'd18000, 12'd1000));
-        column(16);
-        column(1);
-        column(ROWS, 0, PIXEL_SPACING + 1);
-        columns(16, 8);
-        drain();
-        expect_passed("slot clear after a correction", base + 12, 4, 0);
 
         // an early column start moves to the next accepted pixel
         step("early column start");
@@ -1736,7 +1764,7 @@ module bsu_tb;
         case (test_name)
             "workload":   limit = 150_000.0;
             "random":     limit = 400_000.0;
-            "cases":      limit = 200_000.0;
+            "cases":      limit = 500_000.0;
             "columns":    limit = 300_000.0;
             "resets":     limit = 300_000.0;
             "handshakes": limit = 400_000.0;
