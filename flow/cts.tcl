@@ -409,26 +409,30 @@ proc macro_target {iterm} {
 }
 
 # The tree net nearest in arrival to the target, within reach of the pin.
-# Each micron of input wire is taken to add about 0.3 ps.
+# Each micron of input wire is taken to add about 0.3 ps. The kernel
+# macros in the north-west corner can lie more than 60 um from every
+# ungated net, so the reach grows in steps until a net is found.
 proc best_net {iterm target delay} {
     global candidates dbu
     lassign [centre_of $iterm] pin_x pin_y
-    set best {}
-    foreach candidate $candidates {
-        lassign $candidate net value x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        if {$distance > 60} {
-            continue
+    foreach reach {60 90 120} {
+        set best {}
+        foreach candidate $candidates {
+            lassign $candidate net value x y
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            if {$distance > $reach} {
+                continue
+            }
+            set cost [expr {abs($value + $delay + 0.3 * $distance - $target) + 0.2 * $distance}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $net]
+            }
         }
-        set cost [expr {abs($value + $delay + 0.3 * $distance - $target) + 0.2 * $distance}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $net]
+        if {$best ne ""} {
+            return [lindex $best 1]
         }
     }
-    if {$best eq ""} {
-        error "no clock net within reach of [[$iterm getInst] getName]"
-    }
-    return [lindex $best 1]
+    error "no clock net within 120 um of [[$iterm getInst] getName]"
 }
 
 # Each pin gets its own buffer in the channel that the macro pins face.

@@ -98,20 +98,32 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# The routed database keeps no global routes, which the repair's buffering
-# builds its trees on, so every net is routed globally again first, with
-# the adjustments of the global route stage. The detailed wires stay.
-set_global_routing_layer_adjustment M2    0.45
-set_global_routing_layer_adjustment M3    0.30
-set_global_routing_layer_adjustment M4    0.20
-set_global_routing_layer_adjustment M5-M7 0.10
-global_route -congestion_iterations 30
-
+# Buffering on the routed nets stopped with RSZ-0074 (a global route that
+# reaches one of eight pins), and buffer removal crashed, so setup is
+# repaired by sizing, threshold swaps and pin swaps alone. A fresh global
+# route of every net, tried first, made the router redo the whole block.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 5
+
+# Unchanged cells are locked during legalization, so that only new and
+# resized cells move and the other routed nets keep their wires.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 join_fences
 detailed_placement -max_displacement {500 100}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 
