@@ -9,7 +9,7 @@ THREADS ?= 8
 FLOW     = $(MAKE) --no-print-directory -C flow THREADS=$(THREADS)
 CONFIG   = signoff/bsu.toml
 
-.PHONY: all test bench lanes latency synth place image check early ci signoff clean
+.PHONY: all test bench lanes latency synth place image check early ci signoff own-checks clean
 
 all: place image
 
@@ -48,7 +48,7 @@ ROUTED_TCL  = BUILD=$(ROUTED) openroad -no_init -no_splash -exit -threads $(THRE
 # Utilization, outline, pin sides, insertion delay and SLVT share on the
 # final database, with the per-pin insertion list beside it
 targets:
-	$(ROUTED_TCL) scripts/report_targets.tcl 2>&1 | tee $(ROUTED)/targets.log
+	$(ROUTED_TCL) scripts/report_targets.tcl 2>&1 | grep -v STA-1140 | tee $(ROUTED)/targets.log
 
 # A damaged copy of the final database and a floorplan that is not there.
 # The report must reject each fault.
@@ -67,7 +67,7 @@ targets-bad:
 # Each bus of the specification's bus plan, traced in the final netlist and
 # measured on its routed wires, with a table for the run record
 bus-plan:
-	$(ROUTED_TCL) scripts/bus_plan.tcl 2>&1 | tee $(ROUTED)/bus_plan.log
+	$(ROUTED_TCL) scripts/bus_plan.tcl 2>&1 | grep -v STA-1140 | tee $(ROUTED)/bus_plan.log
 
 # One kernel column net loses its wire, and a faulty copy of the plan
 # states a wrong station count, wrong layers and leaves a bus out.
@@ -126,6 +126,24 @@ ci:
 	$(FLOW) ci ci-bad check check-bad early
 
 test: bench four-state four-state-bad ci
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# The flow from a clean checkout to GDS and the views for chip assembly,
+# every sign-off check in both modes at SS and FF, and then the project's
+# own scripts on the final design. The own scripts run even when sign-off
+# fails, and the target fails when either did.
+signoff:
+	$(FLOW) gds views
+	signoff run $(CONFIG) 2>&1 | tee build/signoff_run.log; \
+		verdict=$$?; \
+		$(MAKE) --no-print-directory -k own-checks; \
+		checks=$$?; \
+		test $$verdict -eq 0 -a $$checks -eq 0
+
+own-checks: check targets targets-bad bus-plan bus-plan-bad scan-shift scan-shift-bad four-state four-state-bad latency
 
 clean:
 	$(FLOW) clean
