@@ -82,8 +82,23 @@ set setup [sta::worst_slack_cmd max]
 set hold  [sta::worst_slack_cmd min]
 puts [format "Routed slack: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
 
+# Clock buffers whose sinks see a slow edge. Sign-off holds clock pins to
+# 60 ps at the typical corner, which reads about 7% higher at the slow one,
+# so 56 ps at the slow corner leaves a margin.
+set slow_drivers [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max_rise] <= 56.0 && [get_property $pin slew_max_fall] <= 56.0} {
+        continue
+    }
+    set net    [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    set inst   [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    dict set slow_drivers [$inst getName] $inst
+}
+puts "Clock buffers with a slow edge at a sink: [dict size $slow_drivers]"
+
 # A clean database passes through unchanged.
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= 0 && $hold >= 0 && [dict size $slow_drivers] == 0} {
     save_stage eco
     exit
 }
@@ -96,6 +111,16 @@ if {$setup >= 0 && $hold >= 0} {
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Each such buffer takes the next drive strength.
+dict for {name inst} $slow_drivers {
+    set master [[$inst getMaster] getName]
+    set bigger [string map {BUFx12f BUFx16f BUFx8f BUFx12f BUFx6f BUFx8f} $master]
+    if {$bigger ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $bigger]
+        puts "Clock buffer $name: $master to $bigger"
+    }
 }
 
 # Buffering on the routed nets stopped with RSZ-0074 (a global route that
@@ -144,14 +169,25 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach net [dict keys $nets] {
+puts "ECO: $changed cells changed, [dict size $nets] nets touched"
+global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+
+# With the other wires kept, the detailed router redid every tile against
+# them and reached 779,332 markers in its first pass (run d02). Every wire
+# is therefore removed, and the block is routed again from the global
+# routes, which the incremental pass has brought up to date.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr cleared
     }
 }
-puts "ECO: $changed cells changed, [dict size $nets] nets to reroute"
-global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+puts "ECO: wires removed from $cleared nets"
 
 detailed_route \
     -output_drc           $build/eco_drc.rpt \
