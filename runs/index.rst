@@ -21,6 +21,12 @@ g01    37e4e3e       8       global route   -1,584   -419,506   -36.38    0     
 p03    7b26c5a       8       placement      +0.81    0          -11.68    -      -            21,171 (design area)
 c02    7b26c5a       8       clock tree     +0.91    0          +7.58     -      -            -
 g02    7b26c5a       8       global route   +3.25    0          +7.70     0      -            -
+d01    7b26c5a       8       detail route   -26.86   -433.28    +2.94     0      0            22,210 (design area)
+p04    9ed702f       8       placement      -0.60    -0.60      -13.42    -      -            21,850 (design area)
+c03    81165d6       8       clock tree     -19.57   -256.07    -5.69     -      -            -
+g03    81165d6       8       global route   +4.18    0          +3.57     0      -            -
+d02    81165d6       8       detail route   -9.19    -66.92     +1.91     0      0            -
+s01    bfc17c2       8       sign-off       -16.01   -70.03     +1.01     0      0            9,931 / 22,852
 =====  ============  ======  =============  =======  =========  ========  =====  ===========  ===============================
 
 Each run has a record in this folder, named after the run.
