@@ -8,42 +8,51 @@ the seed's range and marks the residues under a threshold as bloom. It is one
 flat block in ASAP7 with 24 SRAM macros, built from SystemVerilog RTL with
 ORFS synthesis and the project's own Tcl stages.
 
-![Placed design, run p02](runs/p02_placed.png)
+![Routed design, run d02](runs/d02_routed.png)
 
-The block is **not signed off**. It is placed at full size (8 lanes), has a
-first clock tree, and its bench, coverage and mutants pass in sign-off.
-Routing and the whole sign-off run are still open.
+The block is **not signed off**. The RTL is frozen (see below). The full-size
+design (8 lanes) is routed to a filled GDS with no router marker, and the
+whole sign-off has run once; its misses are listed in `signoff/pending` and
+below.
 
 ## Targets and results
 
 Each target of the requirements is listed with the figure measured so far and
-the run behind it. Slack is at the slow corner with ideal clocks until a
-clock tree exists.
+the run behind it. Slack is at SS for setup and FF for hold, on parasitics
+extracted from the routed layout. The run records are in `runs/`.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 813.8 ps at SS | WNS -4.10 ps after placement, -40.37 ps after the clock tree | p02, bc9d04f; c01, 37e4e3e |
-| Throughput | 32 cycles per pixel, every return a seed | 32 | bench `test=workload`, 4c4e831 |
-| Update latency | at most 10 cycles, kernel read to bank write | 9 (8 and 16 lanes) | latency bench, 4c4e831 |
-| Cells | about 51,000, by `LANES` 8 to 16 | 49,888 at 8 lanes (62,411 at 16) | r01, 69728c9 |
-| Outline | 3:2 at 52% starting utilization | 244.62 x 163.08 um, 52.2% | p02, bc9d04f |
-| Pin sides | pixels west and east, ring north | pass | floorplan check, p02 |
-| SLVT share | at most 35% of cells | 27.6% after placement | p02, bc9d04f |
-| Hold at FF | no violation | +0.24 ps after the clock tree | c01, 37e4e3e |
-| Clock insertion delay | at most 350 ps to every flop and macro pin | 323 ps to flops, 297 ps to macro pins | c01, 37e4e3e |
-| Signal layers | M1 to M7, M8 and M9 for power | grid only so far, no routing | |
-| Static IR drop | under 2.5% per rail | not measured | |
-| Port budgets | 330 ps in, 410 ps out, 4.5 ns ring | constrained through `at_mean_arrival` | constraints/ |
-| Bus plan | agrees with the routed database | not measured, no routing | |
-| Bank channel density | under 65% (design review B1) | 61% to 81%, four channels over | p02, listed in signoff/pending |
+| Core clock | 813.8 ps at SS | WNS -16.0 ps, 9 endpoints in the bank accumulate (listed) | s01 on d02, bfc17c2 |
+| Hold at FF | no violation | +1.0 ps | s01 on d02, bfc17c2 |
+| Throughput | 32 cycles per pixel, every return a seed | 32 | bench `test=workload`, 9ed702f |
+| Update latency | at most 10 cycles, kernel read to bank write | 10 (8 and 16 lanes) | latency bench, 9ed702f |
+| Accumulate | one cycle from registered read data | closes into the write data register | d02, review row A1 |
+| Cells | about 51,000, by `LANES` 8 to 16 | 54,402 at 8 lanes | p04, 9ed702f |
+| Outline | 3:2 at 52% starting utilization | 247.86 x 165.24 um die, 52.3% | p04, floorplan check |
+| Pin sides | pixels west and east, ring north | pass | floorplan check, p04 |
+| SLVT share | at most 35% of cells | 23.5% of cells | s01 on d02, bfc17c2 |
+| Clock insertion delay | at most 350 ps to every flop and macro pin | at most 292.7 ps to flops, 277.9 ps to the 40 macro pins | s01 on d02, bfc17c2 |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supplies alone on M8 and M9 (routing check passes) | s01 on d02, bfc17c2 |
+| Static IR drop | under 2.5% per rail | 5.67% on VDD, 5.43% on VSS at the bank macros (listed) | s01 on d02, bfc17c2 |
+| Port budgets | 330 ps in, 410 ps out, 4.5 ns ring | met in both modes at SS and FF (sdc, constrained and slack checks) | s01 on d02, bfc17c2 |
+| Bus plan | agrees with the routed database | bits and stations agree for all 8 buses; 6 buses under 75% on their planned layers (listed) | s01 on d02, bfc17c2 |
+| Bank fence density | under 65% (design review B1) | 44 to 45% after placement | p03, p04 |
+
+## RTL freeze
+
+The RTL is frozen at commit 9ed702f, after the bank write register of review
+row A1. The outline that it sets is a die of 247.86 by 165.24 um and a core
+of 245.70 by 163.08 um (1.08 um margin), at 52.3% starting utilization
+(cells and macros over the core, floorplan check of run p04).
 
 ## Tools
 
 The project needs these tools on the path:
 
 - `signoff`, the sign-off command (only its SIGNOFF PASS signs the design off)
-- `yosys` with `read_slang`, `openroad`, `sta` and OpenROAD-flow-scripts at
-  `/opt/orfs/flow` with the ASAP7 platform and its fakeram macros
+- `yosys` with `read_slang`, `openroad`, `klayout` and OpenROAD-flow-scripts
+  at `/opt/orfs/flow` with the ASAP7 platform and its fakeram macros
 - `verilator`, `iverilog`, `tclsh` with tcllib, `python3`, `make`
 
 ## Use
@@ -53,20 +62,33 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
-`mutants`, then the flow
+`mutants`, the four-state reset simulation and its bad input, then the flow
 through placement with its constraint checks, the floorplan and scan check,
 each check on a damaged copy, and `signoff run --early` on the placed
 database. Other targets:
 
 | Target | What it does |
 |---|---|
+| `make signoff` | the flow to GDS and the views, the whole sign-off run, and the own checks below |
 | `make place` | synthesis, floorplan, grid, scan and placement into build/flow |
-| `make image` | the placed layout picture |
+| `make -C flow gds views` | clock tree, routing, ECO, fill, GDS, netlist, SPEF, Liberty at SS and FF, LEF |
+| `make own-checks` | floorplan check, target report, bus plan, scan shift, four-state and latency benches, each with its bad input |
 | `make lanes` | the bench at 8 and 16 lanes, outside sign-off |
 | `make latency` | the latency bench at 8 and 16 lanes |
 
+Each flow stage is redone when the content of its inputs changes.
 `build/` is meant to be a link to a folder outside the checkout, so that a
 clean checkout starts empty.
+
+## Hand-off views
+
+`make -C flow gds views` writes into build/flow: `final.gds`, `final.v`
+(without fill and taps), `final.def`, `final.spef`, `bsu_slow.lib` and
+`bsu_fast.lib` (one session each), `bsu.lef` and `bsu.sdc` (functional mode).
+The SDC reads the sign-off command's `sdc.tcl` for its mean-arrival port
+budgets. No fakeram or fakeregfile macro ships a layout, so they are empty
+cells in the GDS, and timing through them rests on their typical-only
+Liberty (an estimate).
 
 ## Contents
 
@@ -75,26 +97,47 @@ clean checkout starts empty.
 | doc/ | specification, interface, design review |
 | rtl/ | the RTL, one module per file |
 | model/ | reference model |
-| tb/ | top-level testbench and latency testbench |
+| tb/ | top-level, latency, scan shift and four-state testbenches |
 | sim/ | behavioural models of the three macros and the clock gate, for simulation |
-| tests/cases/ | generated kernel tables and their generator, faulty constraints for the flow check |
+| tests/cases/ | kernel tables and their generator, faulty constraints, plans and fault lists for the checks' bad inputs |
 | constraints/ | SDC by mode |
 | flow/ | ORFS synthesis settings and the Tcl stages |
-| scripts/ | floorplan, scan and flow checks |
+| scripts/ | floorplan, flow, target, bus plan, scan and four-state checks |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table, run records and layout pictures |
 
 ## Open items
 
-- Routing, GDS, final netlist and the whole sign-off run have not been run
-  on the design of record. After the clock tree, the bank accumulate into the
-  macro write data misses setup by 40 ps (run c01).
-- The scheduler register written_delay_q is redundant, so its mutant
-  (number 96 of the default draw) survives every test. It is within the
-  mutant bars and is kept as it stands.
-- Four bank channels are over the 65% density of the floorplan plan. The
-  kernel store region cuts the strips of two bank pairs short.
+Each miss of the last sign-off run (s01) stands in `signoff/pending` with its
+figure and cause.
+
+- Setup at SS misses by 16 ps in the bank accumulate, where some copies of
+  a bank's write register clock gate are clocked up to 45 ps before the
+  select registers. The clock tree stage now places the write gates after
+  the selects; that run had not reached sign-off when this was written.
+- Static IR drop is 5.67% on VDD and 5.43% on VSS against 2.5%. The grid
+  needs denser and wider straps over the macros and above M6.
+- Two clock leaf nets that span a bank pair have a 75.5 ps edge at TT
+  against 60 ps, and 8 data pins in the correction unit a 325.8 ps edge
+  against 320 ps. The ECO stage now splits such clock nets and upsizes such
+  drivers.
+- Six buses keep less than 75% of their routed length on the layers of the
+  bus plan. This OpenROAD has no layer range for a single net, and the flow
+  does not yet steer bus nets.
+- `runs/signoff.csv` is not recorded yet, so the `record` check fails.
+- The routed ECO removes every wire and routes the block again, because
+  the detailed router redid every tile against kept wires (run d02). The
+  reroute moved setup by 7 ps.
+- The scheduler register `written_delay_q` is redundant, so its mutant
+  (number 96 of the default draw) survives. The bank write enable stuck at
+  one (mutant 108) also survives: with the write register, a repeated write
+  of the held word changes nothing in functional operation. Both are within
+  the mutant bars and are kept.
 - The four reset synchronizer flops with an asynchronous clear have no scan
   equivalent in ASAP7 and are not on a scan chain.
-- The scan shift simulation, the four-state reset simulation, the bus plan
-  report and the IR-drop and insertion-delay figures do not exist yet.
+- The four-state simulation runs on the RTL, not on the netlist, as Icarus
+  did not finish on the 50,000-cell netlist. The scan shift simulation is
+  two-state with zero delay.
+- The raw read bus carries 78 of its 80 planned bits and the prediction
+  gather 28 of 32 bits a bank, because the correction rewrites the bloom
+  flag and does not use the magnitude class.
