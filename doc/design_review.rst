@@ -121,4 +121,10 @@ A2    The bank fences are 66 to 81% full after placement,    serious   Kernel st
       them and setup falls to -1,584 ps after repair on                across the middle band. Bank fences 44 to 45% full
       global route (run g01). The kernel store cuts the
       strips of two bank pairs to nothing
+A3    Static drop is 5.67% at the bank macros and 3.7% at    serious   M7 to M9 straps at half the pitch (10.8 um); M5 straps      sign-off ``ir``, run s02
+      the worst cell against 2.5% under the 228 mW                     four times as dense over every macro
+      workload (run s01)
+A4    A copy of a bank's write gate clocks the write         serious   Each write gate is taken from the tree net that places      sign-off ``slack``, run s02
+      register 45 ps before the selects, and setup misses              its registers about 10 ps after the selects
+      by 16 ps (run s01)
 ====  =====================================================  ========  ==========================================================  ===================================

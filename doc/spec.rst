@@ -576,14 +576,35 @@ clocks may be taken early against their flip-flops to meet the macros' 50 ps
 hold time. Write clocks are balanced with the flip-flops of their own bank,
 because the write data register leaves the write pins a whole cycle.
 
+Each bank's write data register is clocked at least as late as the select
+registers that start its accumulate, so that the one-cycle accumulate loses
+no time to skew between the two gated branches. Its clock gate is taken
+from the tree net that places its registers about 10 ps after the selects.
+
 7.4 Power grid
 --------------
 
 The grid uses M1 and M2 rails, M5 and M6 straps that also cross every
-macro's M4 power pins, sparse M7 straps, and M8 and M9 straps as the block's
-power pins. Signals are routed on M1 to M7. The static drop must stay under
-2.5% on VDD and on VSS, taking 3 mW per prediction bank, 2 mW per kernel
-macro and 1 mW per raw ring macro on top of the workload's power.
+macro's M4 power pins, M7 straps, and M8 and M9 straps as the block's power
+pins. Signals are routed on M1 to M7. The static drop must stay under 2.5% on
+VDD and on VSS, taking 3 mW per prediction bank, 2 mW per kernel macro and
+1 mW per raw ring macro on top of the workload's power.
+
+The straps are listed below. Over each macro the M5 straps are four times
+as dense as over the cells, because a bank macro draws its 3 mW through M4
+pins that the core's M5 pitch crosses only once or twice for each supply.
+
+=====  ==========  ==========  =========================================
+Layer  Width (um)  Pitch (um)  Use
+=====  ==========  ==========  =========================================
+M1     0.018       0.54        rails
+M2     0.018       0.54        rails
+M5     0.12        5.4         over cells, and 1.35 over the macros
+M6     0.288       5.4         feeds M5
+M7     0.544       10.8        feeds M6
+M8     1.6         10.8        block power pins
+M9     1.6         10.8        block power pins
+=====  ==========  ==========  =========================================
 
 8 Bus plan
 ==========

@@ -472,6 +472,61 @@ foreach entry $buffers {
 global_connect
 
 # ------------------------------------------------------------------
+# Write register clocks
+# ------------------------------------------------------------------
+
+# The tree builder balances gated branches coarsely. In run d02 each bank's
+# write data register was clocked up to 45 ps ahead of the select registers
+# that start its one-cycle accumulate. Each bank's write gate is therefore
+# moved to the tree net that brings its registers to 10 ps after the
+# selects. The write register then has most of a cycle to the macro, whose
+# write clock is hung on the tree afterwards as before.
+estimate_parasitics -placement
+
+proc mean_arrival {pattern} {
+    global block
+    set sum   0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [string map {\\ ""} [$inst getName]]]} {
+            continue
+        }
+        set value [arrival [$inst findITerm CLK]]
+        if {$value ne ""} {
+            set sum [expr {$sum + $value}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "no clocked register matches $pattern"
+    }
+    return [expr {$sum / $count}]
+}
+
+for {set bank 0} {$bank < 16} {incr bank} {
+    # Brackets are escaped, since the names are matched as patterns.
+    set prefix "u_banks.g_bank\\\[$bank\\\].u_bank"
+    set select [mean_arrival "$prefix.select_q*"]
+    set write  [mean_arrival "$prefix.write_data_q*"]
+    set shift  [expr {$select + 10.0 - $write}]
+    foreach gate [$block getInsts] {
+        if {![string match "$prefix.u_write_gate.u_icg*" [string map {\\ ""} [$gate getName]]]} {
+            continue
+        }
+        set clock  [$gate findITerm CLK]
+        set target [expr {[arrival $clock] + $shift}]
+        set net    [best_net $clock $target 0.0]
+        if {$net ne [$clock getNet]} {
+            $clock disconnect
+            $clock connect $net
+        }
+    }
+    puts [format "Bank %2d write register clock: %+.1f ps against the selects, moved by %+.1f ps" \
+        $bank [expr {$write - $select}] $shift]
+}
+global_connect
+
+# ------------------------------------------------------------------
 # Legalization of the tree
 # ------------------------------------------------------------------
 

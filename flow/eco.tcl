@@ -83,11 +83,12 @@ set hold  [sta::worst_slack_cmd min]
 puts [format "Routed slack: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
 
 # Clock buffers whose sinks see a slow edge. Sign-off holds clock pins to
-# 60 ps at the typical corner, which reads about 7% higher at the slow one,
-# so 56 ps at the slow corner leaves a margin.
+# 60 ps at the typical corner, which reads about 7% higher at the slow one.
+# The ECO's reroute made one leaf 20 ps slower (run d02), so nets over
+# 50 ps at the slow corner are taken.
 set slow_drivers [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin slew_max_rise] <= 56.0 && [get_property $pin slew_max_fall] <= 56.0} {
+    if {[get_property $pin slew_max_rise] <= 50.0 && [get_property $pin slew_max_fall] <= 50.0} {
         continue
     }
     set net    [get_nets -of_objects $pin]
@@ -95,7 +96,7 @@ foreach pin [get_pins -hierarchical */CLK] {
     set inst   [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     dict set slow_drivers [$inst getName] $inst
 }
-puts "Clock buffers with a slow edge at a sink: [dict size $slow_drivers]"
+puts "Clock drivers with a slow edge at a sink: [dict size $slow_drivers]"
 
 # A clean database passes through unchanged.
 if {$setup >= 0 && $hold >= 0 && [dict size $slow_drivers] == 0} {
@@ -113,21 +114,111 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Each such buffer takes the next drive strength.
-dict for {name inst} $slow_drivers {
-    set master [[$inst getMaster] getName]
-    set bigger [string map {BUFx12f BUFx16f BUFx8f BUFx12f BUFx6f BUFx8f} $master]
-    if {$bigger ne $master} {
+# Netlist changes from here on are routed globally at the end.
+global_route -start_incremental
+
+# Data pins within 10% of Liberty's 320 ps slew limit at the slow corner
+# (eight such pins failed sign-off in run d02) get a stronger driver of the
+# same function and threshold voltage.
+proc next_size {master} {
+    if {![regexp {^([A-Za-z0-9]+x)(\d+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> base drive fast flavor]} {
+        return ""
+    }
+    set best ""
+    set best_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            if {[regexp "^${base}(\\d+)f?_ASAP7_75t_${flavor}\$" [$candidate getName] -> other] &&
+                $other > $drive && ($best eq "" || $other < $best_drive)} {
+                set best       [$candidate getName]
+                set best_drive $other
+            }
+        }
+    }
+    return $best
+}
+
+set resized [dict create]
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+        continue
+    }
+    if {[get_property $pin slew_max_rise] <= 288.0 && [get_property $pin slew_max_fall] <= 288.0} {
+        continue
+    }
+    set net    [get_nets -quiet -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        continue
+    }
+    set inst   [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[dict exists $resized [$inst getName]]} {
+        continue
+    }
+    set bigger [next_size [[$inst getMaster] getName]]
+    if {$bigger ne ""} {
+        dict set resized [$inst getName] 1
+        puts "Slow input [get_full_name $pin]: driver [$inst getName] [[$inst getMaster] getName] to $bigger"
         $inst swapMaster [[ord::get_db] findMaster $bigger]
-        puts "Clock buffer $name: $master to $bigger"
     }
 }
+puts "Drivers of slow data pins resized: [dict size $resized]"
+
+# A larger buffer alone left such a leaf at 77 ps (run d02), since its
+# wire spans a whole bank pair. Each slow clock net is therefore split in
+# two along its wider side, and the second half gets a copy of the driver,
+# with the same inputs, at the centre of its sinks.
+set split 0
+dict for {name inst} $slow_drivers {
+    set output [$inst getFirstOutput]
+    set net    [$output getNet]
+    set sinks  {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [list {*}[[$iterm getInst] getLocation] $iterm]
+        }
+    }
+    if {[llength $sinks] < 4} {
+        continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set wide [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set sinks [lsort -integer -index $wide $sinks]
+    set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
+
+    set copy [odb::dbInst_create $block [$inst getMaster] "${name}_split"]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    set half [odb::dbNet_create $block "[$net getName]_split"]
+    $half setSigType CLOCK
+    [$copy findITerm [[$output getMTerm] getName]] connect $half
+    foreach sink $moved {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $half
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 0}]] / [llength $moved])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 1}]] / [llength $moved])}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    if {[$inst getRegion] ne "NULL"} {
+        [$inst getRegion] addInst $copy
+        [$inst getGroup] addInst $copy
+    }
+    incr split
+    puts "Clock net [$net getName]: [llength $moved] of [llength $sinks] sinks moved to ${name}_split"
+}
+global_connect
+puts "Clock nets split: $split"
 
 # Buffering on the routed nets stopped with RSZ-0074 (a global route that
 # reaches one of eight pins), and buffer removal crashed, so setup is
 # repaired by sizing, threshold swaps and pin swaps alone. A fresh global
 # route of every net, tried first, made the router redo the whole block.
-global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 5
 
