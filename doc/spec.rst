@@ -579,7 +579,9 @@ because the write data register leaves the write pins a whole cycle.
 Each bank's write data register is clocked at least as late as the select
 registers that start its accumulate, so that the one-cycle accumulate loses
 no time to skew between the two gated branches. Its clock gate is taken
-from the tree net that places its registers about 10 ps after the selects.
+from the tree net that places its registers about 25 ps after the latest
+select, which also covers the on-chip variation derates of the unshared
+clock paths.
 
 7.4 Power grid
 --------------

@@ -475,54 +475,84 @@ global_connect
 # Write register clocks
 # ------------------------------------------------------------------
 
-# The tree builder balances gated branches coarsely. In run d02 each bank's
-# write data register was clocked up to 45 ps ahead of the select registers
-# that start its one-cycle accumulate. Each bank's write gate is therefore
-# moved to the tree net that brings its registers to 10 ps after the
-# selects. The write register then has most of a cycle to the macro, whose
-# write clock is hung on the tree afterwards as before.
+# The tree builder balances gated branches coarsely. In run d02 a copy of a
+# bank's write gate clocked its part of the write data register 45 ps ahead
+# of the select registers that start the one-cycle accumulate, although the
+# bank's means differed by under 10 ps. Each copy of each write gate is
+# therefore moved to the tree net that brings its own registers to 25 ps
+# after the latest select, which also covers the 5% derates on the parts of
+# the two clock paths that are not shared. The write register then has most of a cycle to
+# the macro, whose write clock is hung on the tree afterwards as before.
 estimate_parasitics -placement
 
-proc mean_arrival {pattern} {
-    global block
-    set sum   0.0
-    set count 0
-    foreach inst [$block getInsts] {
-        if {![string match $pattern [string map {\\ ""} [$inst getName]]]} {
-            continue
-        }
-        set value [arrival [$inst findITerm CLK]]
-        if {$value ne ""} {
-            set sum [expr {$sum + $value}]
-            incr count
+# Clock pins of the registers behind a clock net, through its buffers
+proc registers_below {net} {
+    set pins    {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net     [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUFx* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pins $iterm
+            }
         }
     }
-    if {$count == 0} {
-        error "no clocked register matches $pattern"
+    return $pins
+}
+
+proc arrivals_of {pins pattern} {
+    set values {}
+    foreach iterm $pins {
+        if {[string match $pattern [string map {\\ ""} [[$iterm getInst] getName]]]} {
+            set value [arrival $iterm]
+            if {$value ne ""} {
+                lappend values $value
+            }
+        }
     }
-    return [expr {$sum / $count}]
+    return $values
 }
 
 for {set bank 0} {$bank < 16} {incr bank} {
     # Brackets are escaped, since the names are matched as patterns.
     set prefix "u_banks.g_bank\\\[$bank\\\].u_bank"
-    set select [mean_arrival "$prefix.select_q*"]
-    set write  [mean_arrival "$prefix.write_data_q*"]
-    set shift  [expr {$select + 10.0 - $write}]
-    foreach gate [$block getInsts] {
-        if {![string match "$prefix.u_write_gate.u_icg*" [string map {\\ ""} [$gate getName]]]} {
+    set selects {}
+    set gates   {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {[string match "$prefix.u_accumulate_gate.u_icg*" $name]} {
+            lappend selects {*}[arrivals_of [registers_below [[$inst findITerm GCLK] getNet]] "$prefix.select_q*"]
+        } elseif {[string match "$prefix.u_write_gate.u_icg*" $name]} {
+            lappend gates $inst
+        }
+    }
+    if {[llength $selects] == 0 || [llength $gates] == 0} {
+        error "bank $bank: no select registers or no write gate found"
+    }
+    set latest [tcl::mathfunc::max {*}$selects]
+    foreach gate $gates {
+        set writes [arrivals_of [registers_below [[$gate findITerm GCLK] getNet]] "$prefix.write_data_q*"]
+        if {[llength $writes] == 0} {
             continue
         }
+        set mean   [expr {[tcl::mathop::+ {*}$writes] / [llength $writes]}]
+        set shift  [expr {$latest + 25.0 - $mean}]
         set clock  [$gate findITerm CLK]
-        set target [expr {[arrival $clock] + $shift}]
-        set net    [best_net $clock $target 0.0]
+        set net    [best_net $clock [expr {[arrival $clock] + $shift}] 0.0]
         if {$net ne [$clock getNet]} {
             $clock disconnect
             $clock connect $net
         }
+        puts [format "%s: %d write registers at %+.1f ps against the latest select, moved by %+.1f ps" \
+            [$gate getName] [llength $writes] [expr {$mean - $latest}] $shift]
     }
-    puts [format "Bank %2d write register clock: %+.1f ps against the selects, moved by %+.1f ps" \
-        $bank [expr {$write - $select}] $shift]
 }
 global_connect
 

@@ -219,7 +219,9 @@ puts "Clock nets split: $split"
 # reaches one of eight pins), and buffer removal crashed, so setup is
 # repaired by sizing, threshold swaps and pin swaps alone. A fresh global
 # route of every net, tried first, made the router redo the whole block.
-repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# The reroute after the repair moved setup by 7 ps (run d02), so the repair
+# aims 15 ps above zero.
+repair_timing -setup -setup_margin 15 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 5
 
 # Unchanged cells are locked during legalization, so that only new and
