@@ -78,7 +78,7 @@ bus-plan-bad:
 		! ($(ROUTED_TCL) scripts/bus_plan.tcl > $(ROUTED)/bus_plan_damaged.log 2>&1)
 	grep '^FAIL plan_buses:.*not in the plan: kernel load' $(ROUTED)/bus_plan_damaged.log
 	grep '^FAIL bus_raw_write:.*stations [0-9 to]* against 2' $(ROUTED)/bus_plan_damaged.log
-	grep '^FAIL bus_pixel_output:.*on M8-M9, 75% needed' $(ROUTED)/bus_plan_damaged.log
+	grep '^FAIL layers_pixel_output:.*on M8-M9, 75% needed' $(ROUTED)/bus_plan_damaged.log
 	grep '^FAIL bus_kernel_column:.*nets not routed: 1 (' $(ROUTED)/bus_plan_damaged.log
 
 # ------------------------------------------------------------------
@@ -135,9 +135,10 @@ test: bench four-state four-state-bad ci
 # every sign-off check in both modes at SS and FF, and then the project's
 # own scripts on the final design. The own scripts run even when sign-off
 # fails, and the target fails when either did.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 signoff:
 	$(FLOW) gds views
-	signoff run $(CONFIG) 2>&1 | tee build/signoff_run.log; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_run.log; \
 		verdict=$$?; \
 		$(MAKE) --no-print-directory -k own-checks; \
 		checks=$$?; \

@@ -113,8 +113,8 @@ below.
 ID    Failing case                                           Severity  Fix                                                         Covered by
 ====  =====================================================  ========  ==========================================================  ===================================
 A1    The bank accumulate shares its cycle with the setup    serious   Write data register at K9 and macro write at K10, within    all bench runs, bench ``cases``,
-      and hold buffering of the macro's write pins, and                the 10-cycle bound. The forwarding select compares three    latency bench, flow timing after
-      misses setup by about 40 ps at the slow corner                   previous writes and takes the newest match.                 the clock tree (open)
+      and hold buffering of the macro's write pins, and                the 10-cycle bound. The forwarding select compares three    latency bench, sign-off run s02
+      misses setup by about 40 ps at the slow corner                   previous writes and takes the newest match.                 (open, -7.96 ps)
       after the first clock tree
 A2    The bank fences are 66 to 81% full after placement,    serious   Kernel store moved to the north-west corner as one row of   floorplan check, runs p03 and g02
       so repair buffers are legalized up to 88 um outside              two facing pairs; every bank strip 16 um deep; lane array

@@ -27,6 +27,12 @@ c03    81165d6       8       clock tree     -19.57   -256.07    -5.69     -     
 g03    81165d6       8       global route   +4.18    0          +3.57     0      -            -
 d02    81165d6       8       detail route   -9.19    -66.92     +1.91     0      0            -
 s01    bfc17c2       8       sign-off       -16.01   -70.03     +1.01     0      0            9,931 / 22,852
+p05    839e9ce       8       placement      -0.60    -0.60      -13.42    -      -            -
+c04    21817ad       8       clock tree     -39.30   -650.08    -4.73     -      -            -
+g04    21817ad       8       global route   -6.97    -22.72     +5.08     0      -            -
+d03    21817ad       8       detail route   -10.89   -65.90     +0.45     0      0            -
+e01    21817ad       8       routed ECO     -7.96    -32.41     -0.62     0      0            -
+s02    21817ad       8       sign-off       -7.96    -32.41     -0.62     0      0            10,016 / 22,937
 =====  ============  ======  =============  =======  =========  ========  =====  ===========  ===============================
 
 Each run has a record in this folder, named after the run.

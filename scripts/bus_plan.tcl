@@ -636,12 +636,15 @@ foreach name [dict keys $planned] {
             break
         }
     }
+    # The layer share is a rule of its own, so that a listed layer miss
+    # never hides a bus that is broken or unrouted.
+    set layer_problems {}
     if {[llength $unrouted]} {
         lappend problems "nets not routed: [llength $unrouted] ([join [lrange $unrouted 0 2] {, }])"
     } elseif {$beyond == 0} {
         lappend problems "no routed length beyond pin access"
     } elseif {$share < $planned_share} {
-        lappend problems [format "%.0f%% on %s, %.0f%% needed" [expr {100 * $share}] [dict get $plan_row layers_text] [expr {100 * $planned_share}]]
+        lappend layer_problems [format "%.0f%% on %s, %.0f%% needed" [expr {100 * $share}] [dict get $plan_row layers_text] [expr {100 * $planned_share}]]
     }
     if {$slack eq ""} {
         lappend problems "no timed path through the bus"
@@ -662,11 +665,14 @@ foreach name [dict keys $planned] {
         [dict get $plan_row layers_text] [expr {$total > 0 ? 100 * $beyond / $total : 0}] $total $longest \
         [string map {\\ ""} $longest_net] $slack_text \
         [expr {[llength $problems] ? "; [join $problems {; }]" : ""}]]
+    verdict "layers_[string map {" " _} $name]" [expr {![llength $layer_problems] && ![llength $unrouted] && $beyond > 0}] [format \
+        "%.0f%% of the routed length beyond pin access on %s%s" [expr {100 * $share}] [dict get $plan_row layers_text] \
+        [expr {[llength $layer_problems] ? "; [join $layer_problems {; }]" : ""}]]
 
     lappend results [dict create name $name bits $bits_text stations $station_text \
         routed [expr {[llength $unrouted] ? "no" : "yes"}] used $used share $share \
         layers $layers total $total longest $longest slack $slack_text \
-        result [expr {[llength $problems] ? "FAIL" : "PASS"}] plan $plan_row nets [llength $nets]]
+        result [expr {[llength $problems] || [llength $layer_problems] ? "FAIL" : "PASS"}] plan $plan_row nets [llength $nets]]
 }
 
 # ------------------------------------------------------------------

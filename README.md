@@ -8,12 +8,12 @@ the seed's range and marks the residues under a threshold as bloom. It is one
 flat block in ASAP7 with 24 SRAM macros, built from SystemVerilog RTL with
 ORFS synthesis and the project's own Tcl stages.
 
-![Routed design, run d02](runs/d02_routed.png)
+![Routed design, run s02](runs/s02_routed.png)
 
 The block is **not signed off**. The RTL is frozen (see below). The full-size
-design (8 lanes) is routed to a filled GDS with no router marker, and the
-whole sign-off has run once; its misses are listed in `signoff/pending` and
-below.
+design (8 lanes) is routed to a filled GDS with no router marker, and
+`make signoff` has run the whole sign-off to its verdict (run s02); its
+misses are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -23,21 +23,22 @@ extracted from the routed layout. The run records are in `runs/`.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 813.8 ps at SS | WNS -16.0 ps, 9 endpoints in the bank accumulate (listed) | s01 on d02, bfc17c2 |
-| Hold at FF | no violation | +1.0 ps | s01 on d02, bfc17c2 |
+| Core clock | 813.8 ps at SS | WNS -7.96 ps, 9 endpoints in the bank accumulate (listed) | s02, 21817ad |
+| Hold at FF | no violation | -0.62 ps at 2 scan inputs (listed) | s02, 21817ad |
 | Throughput | 32 cycles per pixel, every return a seed | 32 | bench `test=workload`, 9ed702f |
 | Update latency | at most 10 cycles, kernel read to bank write | 10 (8 and 16 lanes) | latency bench, 9ed702f |
-| Accumulate | one cycle from registered read data | closes into the write data register | d02, review row A1 |
-| Cells | about 51,000, by `LANES` 8 to 16 | 54,402 at 8 lanes | p04, 9ed702f |
+| Accumulate | one cycle from registered read data | one cycle into the write data register (review A1); misses by 7.96 ps at SS | s02, 21817ad |
+| Cells | about 51,000, by `LANES` 8 to 16 | 54,192 at 8 lanes | s02, sign-off size check |
 | Outline | 3:2 at 52% starting utilization | 247.86 x 165.24 um die, 52.3% | p04, floorplan check |
 | Pin sides | pixels west and east, ring north | pass | floorplan check, p04 |
-| SLVT share | at most 35% of cells | 23.5% of cells | s01 on d02, bfc17c2 |
-| Clock insertion delay | at most 350 ps to every flop and macro pin | at most 292.7 ps to flops, 277.9 ps to the 40 macro pins | s01 on d02, bfc17c2 |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supplies alone on M8 and M9 (routing check passes) | s01 on d02, bfc17c2 |
-| Static IR drop | under 2.5% per rail | 5.67% on VDD, 5.43% on VSS at the bank macros (listed) | s01 on d02, bfc17c2 |
-| Port budgets | 330 ps in, 410 ps out, 4.5 ns ring | met in both modes at SS and FF (sdc, constrained and slack checks) | s01 on d02, bfc17c2 |
-| Bus plan | agrees with the routed database | bits and stations agree for all 8 buses; 6 buses under 75% on their planned layers (listed) | s01 on d02, bfc17c2 |
-| Bank fence density | under 65% (design review B1) | 44 to 45% after placement | p03, p04 |
+| SLVT share | at most 35% of cells | 23.1% of cells | s02, target report |
+| Clock insertion delay | at most 350 ps to every flop and macro pin | at most 307.8 ps to flops, 280.4 ps to the 40 macro pins | s02, target report |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supplies alone on M8 and M9 (routing check passes) | s02, 21817ad |
+| Static IR drop | under 2.5% per rail | 1.62% on VDD, 1.81% on VSS at 228.26 mW | s02, 21817ad |
+| Port budgets | 330 ps in, 410 ps out, 4.5 ns ring | constrained and timed in both modes (sdc and constrained checks); no port path among the misses | s02, 21817ad |
+| Bus plan | agrees with the routed database | bits and stations agree for all 8 buses; 6 buses under 75% on their planned layers (listed) | s02, bus plan report |
+| Bank fence density | under 65% (design review B1) | 52% after placement with the write register | p04, floorplan check |
+| Clock pin slew | 60 ps at TT (sign-off) | 65.3 ps at 12 pins (listed) | s02, 21817ad |
 
 ## RTL freeze
 
@@ -108,26 +109,24 @@ Liberty (an estimate).
 
 ## Open items
 
-Each miss of the last sign-off run (s01) stands in `signoff/pending` with its
-figure and cause.
+Each miss of the last sign-off run (s02) stands in `signoff/pending` with its
+figure and cause. The verdict of s02 was SIGNOFF FAIL only because two
+pending rows had been cleared by the run (static drop and data slew) and the
+hold miss was not yet listed.
 
-- Setup at SS misses by 16 ps in the bank accumulate, where some copies of
-  a bank's write register clock gate are clocked up to 45 ps before the
-  select registers. The clock tree stage now places the write gates after
-  the selects; that run had not reached sign-off when this was written.
-- Static IR drop is 5.67% on VDD and 5.43% on VSS against 2.5%. The grid
-  needs denser and wider straps over the macros and above M6.
-- Two clock leaf nets that span a bank pair have a 75.5 ps edge at TT
-  against 60 ps, and 8 data pins in the correction unit a 325.8 ps edge
-  against 320 ps. The ECO stage now splits such clock nets and upsizes such
-  drivers.
+- Setup at SS misses by 7.96 ps in the bank accumulate, and hold at FF by
+  0.62 ps at two scan inputs. The hold buffers that follow the setup repair
+  after the clock tree, and their legalization, take back the accumulate's
+  margin. A second ECO round was not run.
+- Twelve clock pins see a 65.3 ps edge at TT against 60 ps, after the ECO
+  split six leaf nets.
 - Six buses keep less than 75% of their routed length on the layers of the
   bus plan. This OpenROAD has no layer range for a single net, and the flow
   does not yet steer bus nets.
-- `runs/signoff.csv` is not recorded yet, so the `record` check fails.
 - The routed ECO removes every wire and routes the block again, because
   the detailed router redid every tile against kept wires (run d02). The
-  reroute moved setup by 7 ps.
+  reroute moves setup by several ps. Its buffering is off (RSZ-0074, and a
+  crash in buffer removal).
 - The scheduler register `written_delay_q` is redundant, so its mutant
   (number 96 of the default draw) survives. The bank write enable stuck at
   one (mutant 108) also survives: with the write register, a repeated write
@@ -141,3 +140,5 @@ figure and cause.
 - The raw read bus carries 78 of its 80 planned bits and the prediction
   gather 28 of 32 bits a bank, because the correction rewrites the bloom
   flag and does not use the magnitude class.
+- The hand-off SDC reads the sign-off command's `sdc.tcl` for its
+  mean-arrival port budgets.
