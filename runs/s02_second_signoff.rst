@@ -61,7 +61,18 @@ again to no marker in 30 minutes.
 The ir and electrical checks failed only because their rows in
 ``signoff/pending`` had nothing left under them, and those rows were then
 removed. The slack check failed on setup, which was listed, and on hold at
-two scan inputs, which was not; both are now listed.
+two scan inputs, which was not; both are now listed. A run of the four
+checks concerned (``--only slack,clocks,ir,electrical``) then gave:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   OPEN  slack        39 of 42 items passed
+   OPEN  clocks       14 of 16 items passed
+   PASS  ir           2 of 2 items passed
+
+With the other checks of s02 passing, every miss now stands in
+``signoff/pending``. A whole run with this list was not repeated.
 
 ==================  ==================  ==================  ==============
 Figure              s01                 s02                 Limit
