@@ -185,8 +185,83 @@ puts "Drivers of slow data pins resized: [dict size $resized]"
 
 # A larger buffer alone left such a leaf at 77 ps (run d02), since its
 # wire spans a whole bank pair. Each slow clock net is therefore split in
-# two along its wider side, and the second half gets a copy of the driver,
-# with the same inputs, at the centre of its sinks.
+# two groups of nearby sinks, and the second group gets a copy of the
+# driver with the same inputs. Both drivers then stand at the centre of
+# their own sinks. In run s04 the driver kept its place, 30 um from the
+# sinks that it kept, and those read 67 ps at TT.
+proc region_at {x y} {
+    global block
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            return $region
+        }
+    }
+    return NULL
+}
+
+# Two groups by alternating assignment and centres, starting from the two
+# sinks furthest apart along the net's wider side
+proc two_groups {sinks} {
+    set xs   [lmap sink $sinks {lindex $sink 0}]
+    set ys   [lmap sink $sinks {lindex $sink 1}]
+    set wide [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set sorted  [lsort -integer -index $wide $sinks]
+    set centres [list [lrange [lindex $sorted 0] 0 1] [lrange [lindex $sorted end] 0 1]]
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set groups {{} {}}
+        foreach sink $sorted {
+            lassign $sink x y
+            set distances [lmap centre $centres {expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}}]
+            set side [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+            lset groups $side [linsert [lindex $groups $side] end $sink]
+        }
+        if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} {
+            set half [expr {[llength $sorted] / 2}]
+            return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+        }
+        set centres [lmap group $groups {
+            list [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}] \
+                 [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        }]
+    }
+    return $groups
+}
+
+# The driver goes to the centre of its sinks, inside the fence that holds
+# most of them, or outside every fence when most lie outside them.
+proc place_driver {inst sinks} {
+    set master [$inst getMaster]
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / double([llength $sinks]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks]))}]
+    set votes [dict create]
+    foreach sink $sinks {
+        dict incr votes [region_at [lindex $sink 0] [lindex $sink 1]]
+    }
+    set best NULL
+    dict for {region count} $votes {
+        if {$best eq "NULL" || $count > [dict get $votes $best]} {
+            set best $region
+        }
+    }
+    if {[$inst getRegion] ne "NULL" && [$inst getRegion] ne $best} {
+        [$inst getGroup] removeInst $inst
+        [$inst getRegion] removeInst $inst
+    }
+    if {$best ne "NULL"} {
+        set box [lindex [$best getBoundaries] 0]
+        set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+        if {[$inst getRegion] eq "NULL"} {
+            $best addInst $inst
+            [lindex [$best getGroups] 0] addInst $inst
+        }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return [format "(%.1f, %.1f) in %s" [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$best eq "NULL" ? "no fence" : [$best getName]}]]
+}
+
 set split 0
 dict for {name inst} $slow_drivers {
     set output [$inst getFirstOutput]
@@ -200,11 +275,7 @@ dict for {name inst} $slow_drivers {
     if {[llength $sinks] < 4} {
         continue
     }
-    set xs [lmap sink $sinks {lindex $sink 0}]
-    set ys [lmap sink $sinks {lindex $sink 1}]
-    set wide [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-    set sinks [lsort -integer -index $wide $sinks]
-    set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    lassign [two_groups $sinks] kept moved
 
     set copy [odb::dbInst_create $block [$inst getMaster] "${name}_split"]
     foreach iterm [$inst getITerms] {
@@ -220,16 +291,10 @@ dict for {name inst} $slow_drivers {
         $iterm disconnect
         $iterm connect $half
     }
-    set x [expr {round([tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 0}]] / [llength $moved])}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 1}]] / [llength $moved])}]
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    if {[$inst getRegion] ne "NULL"} {
-        [$inst getRegion] addInst $copy
-        [$inst getGroup] addInst $copy
-    }
+    set kept_at  [place_driver $inst $kept]
+    set moved_at [place_driver $copy $moved]
     incr split
-    puts "Clock net [$net getName]: [llength $moved] of [llength $sinks] sinks moved to ${name}_split"
+    puts "Clock net [$net getName]: [llength $kept] sinks kept at $kept_at, [llength $moved] moved to ${name}_split at $moved_at"
 }
 global_connect
 puts "Clock nets split: $split"
@@ -251,7 +316,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -325,3 +390,14 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+
+set slow_clock_pins 0
+set worst_clock_slew 0.0
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set worst_clock_slew [expr {max($worst_clock_slew, $slew)}]
+    if {$slew > 45.0} {
+        incr slow_clock_pins
+    }
+}
+puts [format "Clock pins over 45 ps at SS after the ECO: %d, worst %.1f ps" $slow_clock_pins $worst_clock_slew]

@@ -6,7 +6,6 @@ source flow/setup.tcl
 
 read_db $build/eco.odb
 set ::clock_tree_built 1
-read_constraints
 source_parasitics
 
 set block [ord::get_db_block]
@@ -24,8 +23,36 @@ set db    [ord::get_db]
 # The ECO stage writes the parasitics of its database. Extracting here
 # would drop the router's patches from the database that is saved (run s03
 # lost 12 of them, and the GDS broke via enclosure rules by the thousand).
+#
+# The port budgets count from the register nearest the mean clock
+# arrival, which the SDC picks when it is read. Picked before the SPEF,
+# from estimated wires, that register sat 17 ps early at SS in run s04,
+# and a pixel input path read +16 ps here and -1.9 ps at sign-off. The
+# SPEF is therefore read first, and again after the SDC, as sign-off does,
+# because the timer keeps the reduced net models that the SDC's arrival
+# query built.
 read_spef -corner slow $build/eco.spef
 read_spef -corner fast $build/eco.spef
+read_constraints
+read_spef -corner slow $build/eco.spef
+read_spef -corner fast $build/eco.spef
+
+# Sign-off times one corner at a time, so its reference register is the
+# one nearest the slow corner's mean. With both corners loaded, this
+# session picks the register nearest the mean at both, and its offset
+# from the slow mean is added to the setup margin of port paths.
+sta::worst_slack_cmd max
+set port_offset 0.0
+foreach key [array names ::clock_arrival::chosen] {
+    lassign [split $key ,] clock label
+    set latency [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
+    if {![dict exists $latency $clock slow]} {
+        error "no slow-corner latency at the reference register $label of $clock"
+    }
+    set offset [expr {[sta::time_sta_ui [dict get $latency $clock slow]] - [mean_clock_arrival $clock slow]}]
+    puts [format "Port reference of %s: %s, %+.2f ps from the mean at SS" $clock $label $offset]
+    set port_offset [expr {max($port_offset, abs($offset))}]
+}
 
 proc report_slack {stage} {
     puts [format "Slack %s: setup %.2f ps (TNS %.2f), hold %.2f ps (TNS %.2f)" $stage \
@@ -116,14 +143,22 @@ proc swap {inst flavor} {
 
 # Every data cell on a path under the margin takes the SL flavor. A cell
 # whose swap opens a hold miss goes back to its own flavor and is left
-# alone from then on. The port budgets count from a reference register
-# near the mean arrival, which this session, with both corners loaded,
-# picks differently from sign-off: a pixel input path read +3.8 ps here and
-# -3.3 ps at sign-off (run s03). The margin covers that difference.
+# alone from then on.
 set setup_margin 10.0
+set port_margin  [expr {$setup_margin + $port_offset}]
 set frozen       [dict create]
-for {set round 1} {$round <= 8} {incr round} {
+
+proc setup_paths {} {
+    global setup_margin port_margin
     set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $setup_margin]
+    foreach ports [list [list -from [all_inputs]] [list -to [all_outputs]]] {
+        lappend paths {*}[find_timing_paths {*}$ports -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $port_margin]
+    }
+    return $paths
+}
+
+for {set round 1} {$round <= 8} {incr round} {
+    set paths [setup_paths]
     if {[llength $paths] == 0} {
         break
     }
@@ -178,9 +213,19 @@ proc pin_slack {pin kind} {
     return $value
 }
 
+proc port_slack {} {
+    set worst 1e9
+    foreach ports [list [list -from [all_inputs]] [list -to [all_outputs]]] {
+        foreach path [find_timing_paths {*}$ports -path_delay max -group_path_count 1] {
+            set worst [expr {min($worst, [sta::time_sta_ui [get_property $path slack]])}]
+        }
+    }
+    return $worst
+}
+
 proc setup_ok {} {
-    global setup_margin
-    return [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= min(0.0, $setup_margin)}]
+    global port_offset
+    return [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0.0 && [port_slack] >= $port_offset}]
 }
 
 for {set round 1} {$round <= 4} {incr round} {
