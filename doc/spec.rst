@@ -595,7 +595,18 @@ run d03, 5.6 ps through a rerouted ECO in run e01).
 Setup and hold misses on the routed database are repaired by swapping
 cells between the L, R and SL flavors, which share one layout, so that no
 wire moves after the last detailed route. The routed ECO, which reroutes,
-is kept for slow clock or data edges.
+is kept for slow clock or data edges. A clock leaf whose sinks see more than
+45 ps at SS (about 42 ps at TT, against the 60 ps limit) is split into two
+groups of neighbouring sinks, and each group's driver is placed at the
+centre of its sinks, inside the fence that holds most of them.
+
+The port budgets count from the register nearest the mean clock arrival.
+The swap stage reads the extracted parasitics before the constraints, so
+that it picks that register from the routed wires. With both corners
+loaded it still picks the register nearest the mean at both corners, while
+sign-off, one corner at a time, picks the one nearest the SS mean. The
+difference between the two at SS is added to the 10 ps setup margin of
+every port path.
 
 7.4 Power grid
 --------------

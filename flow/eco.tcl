@@ -186,9 +186,9 @@ puts "Drivers of slow data pins resized: [dict size $resized]"
 # A larger buffer alone left such a leaf at 77 ps (run d02), since its
 # wire spans a whole bank pair. Each slow clock net is therefore split in
 # two groups of nearby sinks, and the second group gets a copy of the
-# driver with the same inputs. Both drivers then stand at the centre of
-# their own sinks. In run s04 the driver kept its place, 30 um from the
-# sinks that it kept, and those read 67 ps at TT.
+# driver with the same inputs, at the centre of its sinks. The driver of a
+# leaf moves to the centre of the sinks that it keeps: in run s04 it kept
+# its place, 30 um from them, and those read 67 ps at TT.
 proc region_at {x y} {
     global block
     foreach region [$block getRegions] {
@@ -262,6 +262,23 @@ proc place_driver {inst sinks} {
     return [format "(%.1f, %.1f) in %s" [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$best eq "NULL" ? "no fence" : [$best getName]}]]
 }
 
+# A net that feeds further clock buffers or gates keeps its driver where
+# it is, because moving it shifts the latency of whole subtrees (moving
+# them all opened hold misses of 17 ps in a trial on run s04).
+proc leaf_net {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        foreach other [[$iterm getInst] getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 set split 0
 dict for {name inst} $slow_drivers {
     set output [$inst getFirstOutput]
@@ -291,7 +308,10 @@ dict for {name inst} $slow_drivers {
         $iterm disconnect
         $iterm connect $half
     }
-    set kept_at  [place_driver $inst $kept]
+    set kept_at  "(kept in place)"
+    if {[leaf_net $net]} {
+        set kept_at [place_driver $inst $kept]
+    }
     set moved_at [place_driver $copy $moved]
     incr split
     puts "Clock net [$net getName]: [llength $kept] sinks kept at $kept_at, [llength $moved] moved to ${name}_split at $moved_at"

@@ -148,23 +148,24 @@ set setup_margin 10.0
 set port_margin  [expr {$setup_margin + $port_offset}]
 set frozen       [dict create]
 
-proc setup_paths {} {
+# The cells of every path under the margin. A search frees the paths of
+# the one before it, so each result is read at once.
+proc setup_cells {} {
     global setup_margin port_margin
     set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $setup_margin]
+    set cell_lists [lmap path $paths {path_cells $path}]
     foreach ports [list [list -from [all_inputs]] [list -to [all_outputs]]] {
-        lappend paths {*}[find_timing_paths {*}$ports -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $port_margin]
+        set paths [find_timing_paths {*}$ports -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $port_margin]
+        lappend cell_lists {*}[lmap path $paths {path_cells $path}]
     }
-    return $paths
+    return $cell_lists
 }
 
 for {set round 1} {$round <= 8} {incr round} {
-    set paths [setup_paths]
-    if {[llength $paths] == 0} {
+    set cell_lists [setup_cells]
+    if {[llength $cell_lists] == 0} {
         break
     }
-    # Paths found before a swap are stale after it, so their cells are
-    # read first.
-    set cell_lists [lmap path $paths {path_cells $path}]
     set swapped {}
     foreach cells $cell_lists {
         foreach inst $cells {
@@ -192,7 +193,7 @@ for {set round 1} {$round <= 8} {incr round} {
         }
     }
     puts [format "Setup round %d: %d paths under %.1f ps, %d cells to SL, %d put back for hold" \
-        $round [llength $paths] $setup_margin [llength $swapped] $reverted]
+        $round [llength $cell_lists] $setup_margin [llength $swapped] $reverted]
     report_slack "after setup round $round"
 }
 
@@ -217,7 +218,7 @@ proc port_slack {} {
     set worst 1e9
     foreach ports [list [list -from [all_inputs]] [list -to [all_outputs]]] {
         foreach path [find_timing_paths {*}$ports -path_delay max -group_path_count 1] {
-            set worst [expr {min($worst, [sta::time_sta_ui [get_property $path slack]])}]
+            set worst [expr {min($worst, [get_property $path slack])}]
         }
     }
     return $worst
