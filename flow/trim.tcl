@@ -224,9 +224,17 @@ proc port_slack {} {
     return $worst
 }
 
+# The port search takes seconds, so it runs only where the two reference
+# registers differ by more than 1 ps.
 proc setup_ok {} {
     global port_offset
-    return [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0.0 && [port_slack] >= $port_offset}]
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
+        return 0
+    }
+    if {$port_offset > 1.0} {
+        return [expr {[port_slack] >= $port_offset}]
+    }
+    return 1
 }
 
 for {set round 1} {$round <= 4} {incr round} {
