@@ -326,7 +326,10 @@ puts "Clock nets split: $split"
 # The reroute after the repair moved setup by 7 ps (run d02), so the repair
 # aims 15 ps above zero.
 repair_timing -setup -setup_margin 15 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 5
+
+# Hold repaired to 5 ps here came out at -4.64 ps after the reroute (run
+# e03), so the margin is 12 ps.
+repair_timing -hold -hold_margin 12
 
 # Unchanged cells are locked during legalization, so that only new and
 # resized cells move and the other routed nets keep their wires.
