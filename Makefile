@@ -43,7 +43,7 @@ synth place image check early:
 ROUTED      = build/flow
 ROUTED_TCL  = BUILD=$(ROUTED) openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: targets targets-bad bus-plan bus-plan-bad bus-plan-doc
+.PHONY: targets targets-bad bus-plan bus-plan-bad bus-plan-doc integration-figures
 
 # Utilization, outline, pin sides, insertion delay and SLVT share on the
 # final database, with the per-pin insertion list beside it
@@ -75,6 +75,13 @@ BUS_RUN ?= unnamed
 
 bus-plan-doc:
 	tclsh scripts/bus_plan_doc.tcl -table $(ROUTED)/bus_plan.rst -run $(BUS_RUN) -out doc/bus_plan.rst
+
+# Pin, clock, port, slack and power figures of the integration notes, from
+# the final database and the last sign-off report
+integration-figures:
+	BUILD=$(ROUTED) SIGNOFF_REPORT=build/signoff/bsu/report.json \
+		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/integration_figures.tcl \
+		2>&1 | grep -v -e '^\[INFO' -e '^\[WARNING' | tee $(ROUTED)/integration_figures.log
 
 # One kernel column net loses its wire, and a faulty copy of the plan
 # states a wrong station count, wrong layers and leaves a bus out.
