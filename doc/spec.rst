@@ -600,6 +600,11 @@ is kept for slow clock or data edges. A clock leaf whose sinks see more than
 groups of neighbouring sinks, and each group's driver is placed at the
 centre of its sinks, inside the fence that holds most of them.
 
+A hold miss that no swap can mend, because every cell on its path is
+already RVT, gets a hold buffer at its endpoint in a last routed patch.
+Only the nets of the new cells and of the cells beside them are routed
+again, so the other wires and their parasitics stay as extracted.
+
 The port budgets count from the register nearest the mean clock arrival.
 The swap stage reads the extracted parasitics before the constraints, so
 that it picks that register from the routed wires. With both corners

@@ -10,7 +10,7 @@ define stage
 	$(OPENROAD) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || (tail -30 $(BUILD)/$(1).log; exit 1)
 endef
 
-.PHONY: cts groute route eco trim finish gds views
+.PHONY: cts groute route eco trim patch finish gds views
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -63,6 +63,16 @@ $(BUILD)/trim.inputs: $(BUILD)/eco.odb
 $(BUILD)/trim.odb: $(BUILD)/trim.inputs
 	$(call stage,trim)
 
+# Hold misses that no swap can mend get a buffer, and only their nets are
+# routed again. Without a miss the database passes through.
+patch: $(BUILD)/patch.odb
+
+IN_patch = $(BUILD)/trim.odb $(ROOT)/flow/patch.tcl $(SETUP)
+$(BUILD)/patch.inputs: $(BUILD)/trim.odb
+
+$(BUILD)/patch.odb: $(BUILD)/patch.inputs
+	$(call stage,patch)
+
 # ------------------------------------------------------------------
 # Final database, DEF, netlist and GDS
 # ------------------------------------------------------------------
@@ -70,8 +80,8 @@ $(BUILD)/trim.odb: $(BUILD)/trim.inputs
 finish: $(BUILD)/final.odb
 
 # The stage also writes the SPEF and a picture of the routed layout.
-IN_finish = $(BUILD)/trim.odb $(ROOT)/flow/finish.tcl $(SETUP)
-$(BUILD)/finish.inputs: $(BUILD)/trim.odb
+IN_finish = $(BUILD)/patch.odb $(ROOT)/flow/finish.tcl $(SETUP)
+$(BUILD)/finish.inputs: $(BUILD)/patch.odb
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/finish.inputs
 	$(call stage,finish)

@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 
-read_db $build/trim.odb
+read_db $build/patch.odb
 set ::clock_tree_built 1
 read_constraints
 source_parasitics
