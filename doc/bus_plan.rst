@@ -3,7 +3,7 @@
 .. ------------------------------------------------------------------
 
 .. Written by scripts/bus_plan_doc.tcl (make bus-plan-doc) from the
-.. bus plan report of run s04. Do not edit by hand.
+.. bus plan report of run s06. Do not edit by hand.
 
 ==================
 BSU Bus Plan
@@ -14,7 +14,7 @@ BSU Bus Plan
 
 Every bus wider than 32 bits is planned in the specification (section 8),
 with its end points, its stations and its layers. The figures below are
-read from the routed database of run s04 by the bus plan report
+read from the routed database of run s06 by the bus plan report
 (``make bus-plan``). Each bus is traced in the netlist from its sources
 through its stations to its sinks. Bits and stations are given as planned
 and as found. Wire pieces shorter than 2 um are pin access and are left out
@@ -40,14 +40,14 @@ The routed figures of each bus are listed below.
 =================  =================  ==============  ======  =====================================  =======  ===========  ================  ===========  ======
 Bus                Bits               Stations        Layers  Layers used                            On plan  Length (um)  Longest net (um)  Worst slack  Result
 =================  =================  ==============  ======  =====================================  =======  ===========  ================  ===========  ======
-pixel input        82 / 82            0 / 0           M2-M4   M2 14%, M3 14%, M4 58%, M5 6%, M6 8%   86%      9587         148               -1.9 ps      PASS
-raw write          80 / 80            1 / 1           M4-M6   M4 19%, M5 18%, M6 59%                 96%      14435        101               51.1 ps      PASS
-kernel column      256 / 256          1 (K2) / 1      M5-M6   M3 6%, M4 15%, M5 25%, M6 55%          79%      28841        130               71.4 ps      PASS
-lane to bank       16 x 41 / 16 x 41  1 (K6) / 1      M5-M7   M5 68%, M6 25%, M7 5%                  98%      19976        112               265.1 ps     PASS
-raw read           80 / 78            2 / 2           M6-M7   M5 7%, M6 67%, M7 24%                  91%      13173        76                76.4 ps      PASS
-prediction gather  16 x 32 / 16 x 28  2 / 2           M5-M7   M5 33%, M6 57%, M7 5%                  95%      25290        123               77.0 ps      PASS
-kernel load        264 / 264          0, bounded / 0  M4-M6   M3 10%, M4 11%, M5 59%, M6 12%, M7 7%  82%      13123        112               140.0 ps     PASS
-pixel output       82 / 82            0 / 0           M2-M4   M2 8%, M3 7%, M4 79%                   94%      11926        148               34.5 ps      PASS
+pixel input        82 / 82            0 / 0           M2-M4   M2 16%, M3 14%, M4 57%, M5 6%, M6 8%   86%      9663         147               35.2 ps      PASS
+raw write          80 / 80            1 / 1           M4-M6   M4 18%, M5 18%, M6 59%                 96%      14531        101               26.0 ps      PASS
+kernel column      256 / 256          1 (K2) / 1      M5-M6   M3 6%, M4 15%, M5 24%, M6 55%          79%      28784        130               68.9 ps      PASS
+lane to bank       16 x 41 / 16 x 41  1 (K6) / 1      M5-M7   M5 67%, M6 24%, M7 5%                  96%      19899        112               272.7 ps     PASS
+raw read           80 / 78            2 / 2           M6-M7   M5 7%, M6 67%, M7 24%                  90%      13177        81                80.8 ps      PASS
+prediction gather  16 x 32 / 16 x 28  2 / 2           M5-M7   M5 32%, M6 57%, M7 5%                  94%      25328        124               106.9 ps     PASS
+kernel load        264 / 264          0, bounded / 0  M4-M6   M3 11%, M4 11%, M5 59%, M6 12%, M7 7%  82%      13101        112               144.7 ps     PASS
+pixel output       82 / 82            0 / 0           M2-M4   M2 8%, M3 7%, M4 79%                   94%      11905        148               34.3 ps      PASS
 =================  =================  ==============  ======  =====================================  =======  ===========  ================  ===========  ======
 
 The routed length of each bus is split by layer below, in um.
@@ -55,14 +55,14 @@ The routed length of each bus is split by layer below, in um.
 =================  ==  ====  ====  ====  =====  =====  ====
 Bus                M1  M2    M3    M4    M5     M6     M7
 =================  ==  ====  ====  ====  =====  =====  ====
-pixel input        0   1416  1569  5342  542    718    0
-raw write          0   98    810   3063  2709   7749   6
-kernel column      0   435   2287  4830  7410   13858  21
-lane to bank       0   461   1144  1066  11823  4648   834
-raw read           0   259   382   673   970    8017   2872
-prediction gather  0   425   761   1459  8073   13306  1267
-kernel load        0   137   1516  1800  7337   1485   848
-pixel output       0   1101  1024  9090  214    496    0
+pixel input        0   1620  1603  5242  525    673    0
+raw write          0   203   866   3038  2676   7743   6
+kernel column      0   475   2334  4811  7327   13816  21
+lane to bank       0   742   1524  1041  11370  4415   807
+raw read           0   259   386   671   993    8014   2854
+prediction gather  0   489   801   1440  8064   13269  1265
+kernel load        0   155   1525  1773  7315   1484   850
+pixel output       0   1125  1022  9047  215    496    0
 =================  ==  ====  ====  ====  =====  =====  ====
 
 2 Update latency

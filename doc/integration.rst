@@ -16,10 +16,9 @@ registers are given in the specification (Lusaka-BSU Retroreflector Bloom
 Suppressor) and the interface description (BSU Interface).
 
 The views are built by the flow from the routed database. The figures of
-this datasheet come from run s02 or run s04, as each one states. Neither run
-is signed off. In run s04 setup at SS misses by 1.87 ps on one path from
-``pix_in_col_start``, and 10 clock pins see 67.1 ps of slew against 60 ps.
-Hold at FF is met.
+this datasheet come from run s06, which passed sign-off (SIGNOFF PASS),
+unless a table names another run. They were read from its final database
+and sign-off report by ``make integration-figures``.
 
 1.1 Views
 ---------
@@ -56,7 +55,7 @@ and the core is inset by 1.08 um on every side. The block is placed
 unrotated, so that the pixel input pins face the peak detector.
 
 The signal pins are listed below by edge, with their span along the edge in
-um from the south-west corner (run s02). Exact positions are in ``bsu.lef``
+um from the south-west corner (run s06). Exact positions are in ``bsu.lef``
 and ``final.def``.
 
 =====  =======================================================  =====  ================
@@ -123,92 +122,98 @@ scan chains 14-15   ``scan_out[15:14]``     ring_clk  out  4,500       0
 4.2 Mean clock arrival
 ----------------------
 
-The mean arrival of each clock at its registers in run s02 is listed below,
+The mean arrival of each clock at its registers in run s06 is listed below,
 midway between the early and late arrival of each register's clock pin.
 
 ==========  ==========  ==========  ==========
 Clock       SS (ps)     TT (ps)     FF (ps)
 ==========  ==========  ==========  ==========
-clk         244.0       186.4       157.1
-ring_clk    142.1       106.9       89.5
+clk         265.8       202.8       171.1
+ring_clk    150.9       114.0       95.2
 ==========  ==========  ==========  ==========
 
 In the SDC files an input delay is the budget plus the mean arrival, and an
 output delay is the budget less the mean arrival. Maximum delays use the SS
 mean, since setup is signed off at SS, and minimum delays the FF mean, since
-hold is signed off at FF. The resulting figures of run s02, the same in both
+hold is signed off at FF. The resulting figures of run s06, the same in both
 modes, are listed below. For a check at another corner they must be formed
 again from that corner's mean.
 
-==================  ==========  ==========
-Ports               Max (ps)    Min (ps)
-==================  ==========  ==========
-``pix_in_*``        574.0       157.1
-``pix_out_*``       166.0       -157.1
-``ring_in_*``       4,642.1     89.5
-``ring_out_*``      4,357.9     -89.5
-``scan_in[14:0]``   644.0       157.1
-``scan_out[14:0]``  156.0       -157.1
-``scan_in[15]``     4,642.1     89.5
-``scan_out[15]``    4,357.9     -89.5
-==================  ==========  ==========
+===================  ==========  ==========
+Ports                Max (ps)    Min (ps)
+===================  ==========  ==========
+``pix_in_*``         595.8       171.1
+``pix_out_*``        144.2       -171.1
+``ring_in_*``        4,650.9     95.2
+``ring_out_*``       4,349.1     -95.2
+``scan_in[13:0]``    665.8       171.1
+``scan_out[13:0]``   134.2       -171.1
+``scan_in[15:14]``   4,650.9     95.2
+``scan_out[15:14]``  4,349.1     -95.2
+===================  ==========  ==========
 
 4.3 Insertion delay to the port registers
 -----------------------------------------
 
 The neighbouring blocks balance their port registers against the mean
 arrival of section 4.2. The spread of the BSU's own port registers around
-it, midway between early and late arrival, is listed below for run s02.
+it, midway between early and late arrival, is listed below for run s06.
 
-==================  =========  ======================  ======================
-Interface           Registers  SS min-max (ps)         FF min-max (ps)
-==================  =========  ======================  ======================
-``pix_in_*``        136        241.2-257.5             153.6-169.1
-``pix_out_*``       82         224.5-254.4             144.0-162.5
-``ring_in_*``       872        131.1-151.3             80.3-95.4
-``ring_out_*``      17         133.8-136.7             83.3-86.4
-``scan_in[14:0]``   15         229.0-260.9             147.9-170.6
-``scan_out[14:0]``  15         226.9-259.5             146.8-167.8
-``scan_in[15]``     1          149.3                   94.2
-``scan_out[15]``    1          145.0                   91.6
-==================  =========  ======================  ======================
+===================  =========  ======================  ======================
+Interface            Registers  SS min-max (ps)         FF min-max (ps)
+===================  =========  ======================  ======================
+``pix_in_*``         136        268.0-299.8             174.5-199.8
+``pix_out_*``        82         271.6-295.0             172.7-196.6
+``ring_in_*``        872        144.4-158.6             90.4-100.7
+``ring_out_*``       17         150.0-155.1             93.5-99.2
+``scan_in[13:0]``    14         231.6-299.8             149.4-199.8
+``scan_out[13:0]``   14         232.8-298.3             150.6-198.4
+``scan_in[15:14]``   2          142.9-146.1             88.8-91.9
+``scan_out[15:14]``  2          145.2-146.4             90.9-91.8
+===================  =========  ======================  ======================
 
 The pixel input registers include the counters and gates that
 ``pix_in_valid`` and ``pix_in_col_start`` reach, and the ring input
 registers include the configuration registers that ``ring_in_data`` loads.
-Every port register lies within 19.6 ps of its clock's mean, the widest
-spread being at SS. The latest arrival at SS is 307.8 ps at a flip-flop and
-280.4 ps at a macro clock pin, against the specification's limit of 350 ps.
+Every port register lies within 34.2 ps of its clock's mean, the widest
+spread being at SS, where sign-off allows 40.7 ps. The scan ports reach
+the first and last flip-flops of their chains, which lie across the whole
+block, so their spread is wider than that of the pixel ports. The latest
+arrival at SS is 334.5 ps at a flip-flop and 305.4 ps at a macro clock pin,
+against the specification's limit of 350 ps.
 The timing models carry the insertion delay of each clock as its clock tree
 path.
 
 4.4 Slack at the ports
 ----------------------
 
-The worst slack of each interface in run s02 is listed below, from the
-sign-off and from the hand-off SDC files timed on ``final.v`` and
-``final.spef``. Setup is at SS and hold at FF, in functional mode.
+The worst slack of each interface in run s06 is listed below, from the
+sign-off constraints and from the hand-off SDC files, each timed on
+``final.v`` and ``final.spef`` one corner at a time. Setup is at SS and
+hold at FF, in functional mode.
 
-==================  ================  ================  ================  ================
-Interface           Setup, sign-off   Setup, hand-off   Hold, sign-off    Hold, hand-off
-==================  ================  ================  ================  ================
-``pix_in_*``        17.0 ps           36.2 ps           6.9 ps            18.4 ps
-``pix_out_*``       50.9 ps           31.8 ps           51.5 ps           40.0 ps
-``ring_in_*``       4,542.2 ps        4,555.8 ps        12.5 ps           18.6 ps
-``ring_out_*``      5,271.5 ps        5,257.9 ps        56.4 ps           50.3 ps
-``scan_in*``        155.8 ps          175.0 ps          8.7 ps            20.2 ps
-``scan_out*``       106.3 ps          87.2 ps           47.2 ps           35.7 ps
-==================  ================  ================  ================  ================
+===================  ================  ================  ================  ================
+Interface            Setup, sign-off   Setup, hand-off   Hold, sign-off    Hold, hand-off
+===================  ================  ================  ================  ================
+``pix_in_*``         35.2 ps           55.4 ps           20.6 ps           32.7 ps
+``pix_out_*``        34.3 ps           14.1 ps           86.2 ps           74.1 ps
+``ring_in_*``        4,226.7 ps        4,239.2 ps        16.8 ps           23.8 ps
+``ring_out_*``       5,276.7 ps        5,264.1 ps        59.8 ps           52.9 ps
+``scan_in[13:0]``    89.1 ps           109.3 ps          27.3 ps           39.4 ps
+``scan_out[13:0]``   165.2 ps          145.0 ps          64.2 ps           52.1 ps
+``scan_in[15:14]``   5,279.9 ps        5,292.5 ps        27.3 ps           34.2 ps
+``scan_out[15:14]``  5,211.6 ps        5,199.0 ps        84.1 ps           77.2 ps
+===================  ================  ================  ================  ================
 
 The two differ by a fixed amount for each clock and corner. The sign-off
 constraints name the register nearest the mean as a reference pin, and the
 timer counts a maximum budget from that register's late arrival and a
-minimum budget from its early arrival. At SS the late arrival lies 19.2 ps
-after the clk mean (13.6 ps for ``ring_clk``), and at FF the early arrival
-11.5 ps before it (6.1 ps for ``ring_clk``). The hand-off numbers count
+minimum budget from its early arrival. At SS the late arrival lies 20.1 ps
+after the clk mean (12.6 ps for ``ring_clk``), and at FF the early arrival
+12.1 ps before it (7.0 ps for ``ring_clk``). The hand-off numbers count
 from the mean itself, so inputs show those amounts more slack and outputs
-less. The worst slack of the whole block is the same in both: -7.96 ps
-setup and -0.62 ps hold in functional mode, +170.06 ps setup and -0.62 ps
+less. The worst slack of the whole block is the same in both: +10.52 ps
+setup and +1.64 ps hold in functional mode, +114.30 ps setup and +1.64 ps
 hold in shift mode.
 
 4.5 Exceptions
@@ -305,7 +310,7 @@ off, so shifting never changes a table or a prediction. Only the func and
 shift modes are timed.
 
 Chains 0 to 13 run on ``clk`` and chains 14 and 15 on ``ring_clk``
-(specification, section 5.4). The chains of run s04 are listed below as
+(specification, section 5.4). The chains of run s06 are listed below as
 traced and shifted in the scan shift simulation of its final netlist. An
 inverting chain delivers the complement of the bit shifted in.
 
@@ -318,12 +323,12 @@ Chains               Clock       Length        Parity
 14, 15               ring_clk    606           true
 ===================  ==========  ============  ===========
 
-A full load of run s04 takes 782 shift cycles, 7.8 us at 100 MHz.
+A full load of run s06 takes 782 shift cycles, 7.8 us at 100 MHz.
 
 7 Power
 =======
 
-The supply pins are straps on the two top layers, listed below for run s02.
+The supply pins are straps on the two top layers, listed below for run s06.
 Both nets alternate on each layer, 3.2 um apart.
 
 =====  =====  ==========  ======  ==========  ==========  ==============
@@ -347,11 +352,11 @@ the figures below and must fit in the rest of the SoC budget.
 =====  ==============  ==============  ==============
 Rail   Drop            Share used      Limit
 =====  ==============  ==============  ==============
-VDD    11.4 mV, 1.62%  65%             2.5%
-VSS    12.7 mV, 1.81%  72%             2.5%
+VDD    13.0 mV, 1.86%  75%             2.5%
+VSS    13.8 mV, 1.97%  79%             2.5%
 =====  ==============  ==============  ==============
 
-The drops of run s02 are at 0.7 V and 228.26 mW, the workload's power with
+The drops of run s06 are at 0.7 V and 228.35 mW, the workload's power with
 3 mW added for each prediction bank, 2 mW for each kernel macro and 1 mW for
 each raw ring macro. Of that power, 195.76 mW is drawn by the macros.
 
@@ -380,7 +385,7 @@ The SRAM macros have a typical Liberty view only, which serves SS and FF
 with a 10% derate. The following figures rest on it and are estimates:
 
 - every setup and hold figure of a path that starts or ends at a macro
-- the power of 228.26 mW and with it the static drops of section 7
+- the power of 228.35 mW and with it the static drops of section 7
 - the insertion delay to the macro clock pins
 
 No port path passes through a macro, so the port budgets, the insertion

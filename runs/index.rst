@@ -50,6 +50,15 @@ d05    3bdbd8f       8       detail route   -8.16    -28.04     -12.50    0     
 e03    3bdbd8f       8       routed ECO     -0.12    -0.12      -4.64     0      0            -
 t03    3bdbd8f       8       trim           +11.26   0          +0.35     0      0            -
 s04    3bdbd8f       8       sign-off       -1.87    -1.87      +0.35     0      0            9,602 / 22,523
+p08    b9ea712       8       placement      -0.02    -0.02      -10.41    -      -            -
+c08    b9ea712       8       clock tree     +5.53    0          +3.26     -      -            -
+g08    b9ea712       8       global route   +5.06    0          -1.34     0      -            -
+d06    b9ea712       8       detail route   -8.2     -          -12.5     0      0            -
+e04    baad269       8       routed ECO     -3.57    -6.62      -15.24    0      0            -
+t04    baad269       8       trim           +10.52   0          -4.72     0      0            -
+s05    baad269       8       sign-off       +10.52   0          -4.72     0      0            9,684 / 22,605
+x01    ef24e3e       8       hold patch     +10.52   0          +1.64     0      0            -
+s06    c008fdf       8       sign-off       +10.52   0          +1.64     0      0            9,687 / 22,608
 =====  ============  ======  =============  =======  =========  ========  =====  ===========  ===============================
 
 Each run has a record in this folder, named after the run.

@@ -8,15 +8,15 @@ the seed's range and marks the residues under a threshold as bloom. It is one
 flat block in ASAP7 with 24 SRAM macros, built from SystemVerilog RTL with
 ORFS synthesis and the project's own Tcl stages.
 
-![Routed design, run s04](runs/s04_routed.png)
+![Routed design, run s06](runs/s06_routed.png)
 
-The block is **not signed off**. One `make signoff` from a clean checkout
-(run s04, commit 3bdbd8f) built the full-size design (8 lanes) to a filled
-GDS and ran the whole sign-off: 25 checks passed, among them equivalence,
-gate-level simulation, DRC, LVS and IR drop, and two failed. Setup misses
-by 1.87 ps on one pixel input path, and 10 clock pins see 67.1 ps of slew
-against 60 ps. Both stand in `signoff/pending`. Every own check passed in the
-same run, and every bus of the bus plan runs on its planned layers.
+The block is **signed off**. `make signoff` on a clean checkout built the
+full-size design (8 lanes) to a filled GDS and gave SIGNOFF PASS (run s06,
+commit c008fdf): 27 checks passed, among them equivalence, gate-level
+simulation of both netlists, setup and hold in both modes at every corner,
+clock pin slew, DRC, LVS and IR drop, and the rest had nothing to judge.
+Every own check passed in the same run, and every bus of the bus plan runs
+on its planned layers. Nothing is pending.
 
 ## Targets and results
 
@@ -27,31 +27,39 @@ hold, on parasitics extracted from the routed layout. The run records are in
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 813.8 ps at SS | WNS -1.87 ps at 1 endpoint, pixel input to a status counter (listed) | s04, 3bdbd8f |
-| Hold at FF | no violation | +0.35 ps | s04, 3bdbd8f |
-| Throughput | 32 cycles per pixel, every return a seed | 32 | s04, sign-off bench |
-| Update latency | at most 10 cycles, kernel read to bank write | 10 (8 and 16 lanes) | s04, latency bench |
-| Accumulate | one cycle from registered read data | one cycle into the write data register (review A1), met at SS | s04, 3bdbd8f |
-| Cells | about 51,000, by `LANES` 8 to 16 | 54,192 at 8 lanes | s04, sign-off size check |
-| Outline | 3:2 at 52% starting utilization | 247.86 x 165.24 um die, 52.3% | s04, target report |
-| Pin sides | pixels west and east, ring north | pass | s04, target report |
-| SLVT share | at most 35% of cells | 25.3% of cells | s04, target report |
-| Clock insertion delay | at most 350 ps to every flop and macro pin | at most 326.5 ps to flops, 302.6 ps to the 40 macro pins | s04, target report |
-| Clock pin slew | 60 ps at TT (sign-off) | 67.1 ps at 10 pins (listed) | s04, 3bdbd8f |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supplies alone on M8 and M9 | s04, routing check |
-| Static IR drop | under 2.5% per rail | pass at 228.25 mW | s04, ir check |
-| Port budgets | 330 ps in, 410 ps out, 4.5 ns ring | constrained in both modes; one input path misses by 1.87 ps | s04, 3bdbd8f |
-| Bus plan | agrees with the routed database | all 8 buses: bits, stations and 79 to 98% of length on the planned layers (doc/bus_plan.rst) | s04, bus plan report |
-| Bank fence density | under 65% (design review B1) | pass | s04, floorplan check |
-| DRC and LVS | no class beyond a stock block's | pass | s04, 3bdbd8f |
+| Core clock | 813.8 ps at SS | WNS +10.52 ps in func, +114.30 ps in shift | s06, c008fdf |
+| Hold at FF | no violation | +1.64 ps in both modes | s06, c008fdf |
+| Throughput | 32 cycles per pixel, every return a seed | 32 | s06, sign-off bench |
+| Update latency | at most 10 cycles, kernel read to bank write | 10 (8 and 16 lanes) | s06, latency bench |
+| Accumulate | one cycle from registered read data | one cycle into the write data register (review A1), met at SS | s06, c008fdf |
+| Cells | about 51,000, by `LANES` 8 to 16 | 54,192 at 8 lanes after synthesis, 51,069 logic cells at sign-off | s06, sign-off size check |
+| Outline | 3:2 at 52% starting utilization | 247.86 x 165.24 um die, 51.8% at the floorplan, 56.4% routed | s06, target report |
+| Pin sides | pixels west and east, ring north | pass | s06, target report |
+| SLVT share | at most 35% of cells | 25.0% of cells | s06, target report |
+| Clock insertion delay | at most 350 ps to every flop and macro pin | at most 334.5 ps to flops, 305.4 ps to the 40 macro pins | s06, target report |
+| Clock pin slew | 60 ps at TT (sign-off) | 38.1 ps | s06, c008fdf |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supplies alone on M8 and M9 | s06, routing check |
+| Static IR drop | under 2.5% per rail | 1.86% VDD, 1.97% VSS at 228.35 mW | s06, ir check |
+| Port budgets | 330 ps in, 410 ps out, 4.5 ns ring | met in both modes, worst setup +34.3 ps (pixel output), worst hold +16.8 ps (ring input) | s06, c008fdf |
+| Bus plan | agrees with the routed database | all 8 buses: bits, stations and 79 to 96% of length on the planned layers (doc/bus_plan.rst) | s06, bus plan report |
+| Bank fence density | under 65% (design review B1) | pass | s06, floorplan check |
+| DRC and LVS | no class beyond a stock block's | pass | s06, c008fdf |
 
 ## Release
 
-No release is tagged: the release waits for SIGNOFF PASS. The design of
-record is run s04 at commit 3bdbd8f. It is rebuilt by `make signoff
-SIGNOFF_ARGS=--record` on a clean checkout with an empty build folder, which
-took 1 h 44 min on this machine at 8 threads (peak 28.6 GB), sign-off and own checks
-included (run s03, the same flow before its fixes, took 1 h 43 min).
+Release 1.0 is tagged `v1.0`. Its RTL, constraints and flow are those of
+commit c008fdf, which run s06 signed off (SIGNOFF PASS, every own check
+passing, figures recorded in `runs/signoff.csv`); the tagged commit adds
+only the run record and documents. The release is rebuilt by
+
+    make signoff SIGNOFF_ARGS=--record
+
+on a clean checkout with an empty build folder, at the pinned 8 threads.
+Run s06 was built in one build folder in three parts, because the ECO
+margin and the patch stage were committed while it ran, and each part
+redid only the stages whose inputs had changed (runs/s05_s06_signoff.rst).
+The parts that a single rebuild needs took 2 h 14 min together on this
+machine, with a peak of 28.6 GB in detailed routing.
 
 ## RTL freeze
 
@@ -86,9 +94,10 @@ database. Other targets:
 |---|---|
 | `make signoff` | the flow to GDS and every view, the whole sign-off run, and the own checks below |
 | `make place` | synthesis, floorplan, grid, scan and placement into build/flow |
-| `make -C flow gds views handoff` | clock tree, routing, ECO, trim, fill, GDS, views and the hand-off check |
+| `make -C flow gds views handoff` | clock tree, routing, ECO, threshold swaps, hold patch, fill, GDS, views and the hand-off check |
 | `make own-checks` | floorplan and scan check, target report, bus plan, scan shift, four-state (RTL and netlist) and latency benches, each with its bad input |
 | `make bus-plan-doc BUS_RUN=name` | the bus plan datasheet, doc/bus_plan.rst, from the routed database |
+| `make integration-figures` | the pin, clock, port, slack and power figures of the integration notes, from the final database and the sign-off report |
 | `make lanes` | the bench at 8 and 16 lanes, outside sign-off |
 | `make latency` | the latency bench at 8 and 16 lanes |
 
@@ -137,23 +146,20 @@ resets, scan and power data.
 
 ## Open items
 
-Each miss of the last whole run (s04) stands in `signoff/pending` with its
-figure and cause.
+Nothing stands in a pending list. These known weaknesses remain:
 
-- Setup misses by 1.87 ps on the input path from `pix_in_col_start` to a
-  status counter. The trim stage read it at +11.3 ps: the port budgets count
-  from a register near the mean clock arrival, and the flow's session, with
-  both corners loaded, picks another register than sign-off does.
-- Ten clock pins of rotation registers see 67.1 ps at TT after the ECO's
-  reroute. The tree stage keeps leaf buffers inside their sinks' fences now,
-  but it does not hold leaf slew under the limit by itself, and the ECO's
-  split works from the routed slew at SS.
 - The routed ECO still reroutes the whole block (30 min), because the leaf
   regrouping of the scan chains leaves long links on weak flop outputs (112
-  data pins over 288 ps in s04). Setup and hold after that reroute are
-  repaired by threshold swaps, which keep every wire.
-- The chains are regrouped by leaf after the tree; a leaf group can span a
-  strip, which gives those long links.
+  data pins over 288 ps in s05). A leaf group can span a strip, which gives
+  those links.
+- The ECO repairs hold before that reroute with a 12 ps margin and 1,402
+  buffers, and still read -15.24 ps after it in s05, because the moved clock
+  leaf drivers change arrivals that the repair sees only through wire load
+  models. The threshold swaps and the patch stage close the rest, so the
+  hold slack at sign-off (+1.64 ps) rests on those two last stages.
+- The router stops with DRT-1231 on an untouched pin when the patch stage
+  routes incrementally. The stage retries with that net's wires removed,
+  which needed one retry in s06.
 - Mutant 96 (the scheduler's `written_delay_q`) changes behaviour only after
   a core reset of exactly one cycle, which the reset synchronizer and the
   specification's minimum length rule out. Mutant 108 (bank write enable
@@ -169,5 +175,5 @@ figure and cause.
 - The raw read bus carries 78 of its 80 planned bits and the prediction
   gather 28 of 32 bits a bank, because the correction rewrites the bloom
   flag and does not use the magnitude class.
-- The integration notes still give several port and power figures of run
-  s02, each marked with its run.
+- Timing through the macros, the power and the IR drop rest on the macros'
+  typical-only Liberty and are estimates.
