@@ -128,14 +128,39 @@ The pending list was emptied, and run s06 passed:
    SIGNOFF PASS bsu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 ``lock`` had nothing to compare in the clone. ``record`` wrote the figures
-to ``runs/signoff.csv``. Every own check passed in s06: floorplan and scan
+to ``runs/signoff.csv``. ``signoff run signoff/bsu.toml --release`` was then
+run from the working checkout on the same build folder, with the recorded
+figures committed, and passed with the lock compared and the figures within
+their bounds:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   SIGNOFF PASS bsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+ Every own check passed in s06: floorplan and scan
 (14 chains of 781 to 782 flops on ``clk``, 2 of 606 on ``ring_clk``),
 target report, bus plan (every bus 79 to 96% on its planned layers), scan
 shift through all 16 chains, four-state on the RTL and on the synthesized
 netlist, and the latency bench (10 cycles at 8 and 16 lanes), each with its
 bad input rejected.
 
-6 Figures
+6 Hand-off views
+================
+
+The hand-off check read each hand-off SDC in a fresh OpenROAD session of
+its own, one mode and one corner a session, on ``final.v`` and
+``final.spef`` alone. Its worst slacks equal sign-off's, as listed below.
+
+======  ======  ==================  ==================
+Mode    Check   Hand-off SDC        Sign-off
+======  ======  ==================  ==================
+func    setup   +10.52 ps (SS)      +10.52 ps (SS)
+func    hold    +1.64 ps (FF)       +1.64 ps (FF)
+shift   setup   +114.30 ps (SS)     +114.30 ps (SS)
+shift   hold    +1.64 ps (FF)       +1.64 ps (FF)
+======  ======  ==================  ==================
+
+7 Figures
 =========
 
 The main figures of the last three runs are listed below.

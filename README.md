@@ -55,6 +55,9 @@ only the run record and documents. The release is rebuilt by
     make signoff SIGNOFF_ARGS=--record
 
 on a clean checkout with an empty build folder, at the pinned 8 threads.
+`signoff run signoff/bsu.toml --release` on the build of run s06 also gave
+SIGNOFF PASS, with the locked limits compared and the recorded figures
+within their bounds.
 Run s06 was built in one build folder in three parts, because the ECO
 margin and the patch stage were committed while it ran, and each part
 redid only the stages whose inputs had changed (runs/s05_s06_signoff.rst).
