@@ -155,6 +155,9 @@ Nothing stands in a pending list. These known weaknesses remain:
   regrouping of the scan chains leaves long links on weak flop outputs (112
   data pins over 288 ps in s05). A leaf group can span a strip, which gives
   those links.
+- The tree stage alone does not hold every clock leaf under the slew limit.
+  Ten leaves that span more than one fence are split by the ECO after
+  routing (s05), which is one reason why the ECO reroutes.
 - The ECO repairs hold before that reroute with a 12 ps margin and 1,402
   buffers, and still read -15.24 ps after it in s05, because the moved clock
   leaf drivers change arrivals that the repair sees only through wire load
