@@ -46,9 +46,9 @@ E4    A core reset alone leaves the core on defaults while   serious   The core 
       the ring reads back the programmed values                        with a commit, pixels are ignored until it is applied
 E5    Back-to-back kernel loads at 8 lanes overwrite         serious   Hand-over registers; a busy hand-over drops the command     bench ``handshakes``
       staging while the core still writes from it                      and sets a sticky overrun bit
-B1    A 10 um bank channel is 78 to 98% full before          serious   16 um channels and strips at their mouths, planned          floorplan check, p03 (see A2)
+B1    A 10 um bank channel is 78 to 98% full before          serious   16 um channels and strips at their mouths, planned          floorplan check, runs p03 to s06
       growth                                                           density under 65%
-B2    The lane array is 60% full beside empty regions        minor     Lane array widened; 93-224 um since A2                      floorplan check, p03
+B2    The lane array is 60% full beside empty regions        minor     Lane array widened; 93-224 um since A2                      floorplan check, runs p03 to s06
 B3    Banks have 40 macro clock pins, not 24                 minor     All 40 pins hung on the register tree; only read clocks     insertion delay report
                                                                        may be early
 B4    The clock root and pin fall on blocked space           minor     Clock enters over a bank channel; root placed by script     clock tree report
@@ -113,18 +113,18 @@ below.
 ID    Failing case                                           Severity  Fix                                                         Covered by
 ====  =====================================================  ========  ==========================================================  ===================================
 A1    The bank accumulate shares its cycle with the setup    serious   Write data register at K9 and macro write at K10, within    all bench runs, bench ``cases``,
-      and hold buffering of the macro's write pins, and                the 10-cycle bound. The forwarding select compares three    latency bench, sign-off run s02
-      misses setup by about 40 ps at the slow corner                   previous writes and takes the newest match.                 (open, -7.96 ps)
+      and hold buffering of the macro's write pins, and                the 10-cycle bound. The forwarding select compares three    latency bench, sign-off run s06
+      misses setup by about 40 ps at the slow corner                   previous writes and takes the newest match.                 (+10.52 ps)
       after the first clock tree
-A2    The bank fences are 66 to 81% full after placement,    serious   Kernel store moved to the north-west corner as one row of   floorplan check, runs p03 and g02
+A2    The bank fences are 66 to 81% full after placement,    serious   Kernel store moved to the north-west corner as one row of   floorplan check, runs p03 to s06
       so repair buffers are legalized up to 88 um outside              two facing pairs; every bank strip 16 um deep; lane array
       them and setup falls to -1,584 ps after repair on                across the middle band. Bank fences 44 to 45% full
       global route (run g01). The kernel store cuts the
       strips of two bank pairs to nothing
-A3    Static drop is 5.67% at the bank macros and 3.7% at    serious   M7 to M9 straps at half the pitch (10.8 um); M5 straps      sign-off ``ir``, run s02
+A3    Static drop is 5.67% at the bank macros and 3.7% at    serious   M7 to M9 straps at half the pitch (10.8 um); M5 straps      sign-off ``ir``, run s06 (1.97%)
       the worst cell against 2.5% under the 228 mW                     four times as dense over every macro
       workload (run s01)
-A4    A copy of a bank's write gate clocks the write         serious   Each write gate is taken from the tree net that places      sign-off ``slack``, run s02
+A4    A copy of a bank's write gate clocks the write         serious   Each write gate is taken from the tree net that places      sign-off ``slack``, run s06
       register 45 ps before the selects, and setup misses              its registers about 25 ps after the latest select
       by 16 ps (run s01)
 ====  =====================================================  ========  ==========================================================  ===================================

@@ -41,6 +41,12 @@ scan_out                out  16     clk         south  scan chain outputs (15 on
 ``pix_out_ret1`` are meaningful only in the cycle in which ``pix_out_valid``
 is high.
 
+A return that the BSU marks as bloom leaves with F2 = 1 and its intensity
+field I at zero. This is new in release 1.1; in release 1.0 a marked return
+kept its residue I - P_V (section 3.4 of the specification). The other
+fields, the unmarked returns and the pixel timing are the same in both
+releases.
+
 1.1 Pixel timing
 ----------------
 

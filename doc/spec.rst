@@ -16,7 +16,7 @@ range in the neighbouring pixels. The BSU finds each saturated return (a
 seed), predicts the stray intensity that it spreads over a window of 7
 columns by 15 rows, and subtracts that prediction from the returns near the
 seed's range. A return whose residue is under a threshold is marked as
-bloom.
+bloom and leaves with its intensity cleared.
 
 The block sits between the peak detector (west, abutted) and the point-cloud
 packer (east, across a channel). It takes one pixel every 32 cycles of the
@@ -75,7 +75,7 @@ Bits       Field   Meaning
 =========  ======  =============================================
 
 Flag F2 of an input return is ignored. On the output, F2 is the bloom mark
-of section 5.5 and is 0 wherever the BSU does not mark the return.
+of section 3.4 and is 0 wherever the BSU does not mark the return.
 
 2.2 Kernel column
 -----------------
@@ -188,11 +188,18 @@ pixel is then formed as follows.
 2. Otherwise F2 is cleared. A return is corrected when all of these hold:
    the block was enabled for column c, F0 is 1, F1 is 0, P_V is not zero, and
    \|R - (P_R * 64 + 32)\| <= gate.
-3. A corrected return gets I' = max(0, I - P_V), and F2 = 1 when
-   I - P_V < threshold (signed). All other fields stay.
+3. A corrected return is marked (F2 = 1) when I - P_V < threshold (signed),
+   and a marked return leaves with I' = 0. A corrected return that is not
+   marked gets I' = I - P_V. All other fields stay.
 
 Saturated returns are never corrected or marked. A return whose prediction is
 zero is never marked, so a scene without seeds passes unchanged.
+
+In release 1.0, rule 3 gave every corrected return I' = max(0, I - P_V),
+so a marked return kept its residue. Release 1.1 clears the intensity of a
+marked return and changes nothing else: which returns are corrected and
+marked, CNT_BLOOM, the pixel timing and the update latency are those of
+release 1.0.
 
 ``pix_out_valid`` is asserted for an accepted pixel (c + 4, r) only when
 column c started after the last core reset. After a core reset the output
@@ -637,6 +644,31 @@ M7     0.544       10.8        feeds M6
 M8     1.6         10.8        block power pins
 M9     1.6         10.8        block power pins
 =====  ==========  ==========  =========================================
+
+7.5 Functional ECO
+------------------
+
+Release 1.1 is built as an ECO on the final database of release 1.0, so
+that the floorplan, the clock tree and every wire that the change does not
+need stay as signed off. The frozen sources of release 1.0 still build that
+database, and the change is kept as patches that are applied to a copy of
+the sources.
+
+The patched RTL is synthesized with the flow's own settings. Because every
+module is mapped on its own, only the changed module is mapped again, and
+its register names match those of release 1.0. A register input whose
+fan-in cone differs in structure is compared by function with its release
+1.0 cone, down to registers and ports, and only the inputs whose functions
+differ are changed. For release 1.1 these are the intensity bits [23:12] of
+the two output return registers, 24 inputs in all.
+
+The cone of each changed input is copied from the patched synthesis and
+connected to the existing registers at its leaves. Cells of the old cones
+that then drive nothing are removed. The new cells are placed at the
+centre of the pins that they connect, legalized with every other cell
+locked, and the fill that they cover is removed. Only the nets whose pins
+changed are routed again, by incremental global and detailed routing, and
+the other wires are kept.
 
 8 Bus plan
 ==========
