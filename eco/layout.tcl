@@ -555,7 +555,7 @@ set resized 0
 set kept 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name]} {
+    if {![dict exists $before $name] || [string match FILLER* [[$inst getMaster] getName]]} {
         continue
     }
     incr kept

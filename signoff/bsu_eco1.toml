@@ -145,8 +145,25 @@ reason = "the snapshot register is held from capture until the request falls, an
 [frozen]
 start  = "build/flow/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_correct._*", "place*", "hold*", "FILLER_*"]
-reason = "the ECO removes the release 1.0 gates and repair buffers of the changed cones, which drive nothing once the new cones feed the 24 output intensity registers, and the fill in the gaps that new or removed cells change; every removed cell is listed in the ECO's record"
+# The release 1.0 gates of the old cones and one repair buffer, which drive
+# nothing once the new cones feed the 24 output intensity registers. Fill
+# is not compared.
+except = [
+    "place2852", "u_correct._1475_", "u_correct._1476_", "u_correct._1479_",
+    "u_correct._1480_", "u_correct._1482_", "u_correct._1483_", "u_correct._1485_",
+    "u_correct._1486_", "u_correct._1488_", "u_correct._1489_", "u_correct._1491_",
+    "u_correct._1492_", "u_correct._1494_", "u_correct._1495_", "u_correct._1497_",
+    "u_correct._1498_", "u_correct._1500_", "u_correct._1501_", "u_correct._1503_",
+    "u_correct._1504_", "u_correct._1506_", "u_correct._1507_", "u_correct._1510_",
+    "u_correct._1511_", "u_correct._1574_", "u_correct._1575_", "u_correct._1577_",
+    "u_correct._1578_", "u_correct._1580_", "u_correct._1581_", "u_correct._1583_",
+    "u_correct._1584_", "u_correct._1586_", "u_correct._1587_", "u_correct._1589_",
+    "u_correct._1590_", "u_correct._1592_", "u_correct._1593_", "u_correct._1595_",
+    "u_correct._1596_", "u_correct._1598_", "u_correct._1599_", "u_correct._1601_",
+    "u_correct._1602_", "u_correct._1604_", "u_correct._1605_", "u_correct._1607_",
+    "u_correct._1608_",
+]
+reason = "the ECO removes the release 1.0 cells of the changed cones, which drive nothing once the new cones feed the output intensity registers (ECO record of release 1.1)"
 
 # ------------------------------------------------------------------
 # Size of the change
