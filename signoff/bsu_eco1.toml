@@ -145,10 +145,12 @@ reason = "the snapshot register is held from capture until the request falls, an
 [frozen]
 start  = "build/flow/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The release 1.0 gates of the old cones and one repair buffer, which drive
-# nothing once the new cones feed the 24 output intensity registers. Fill
-# is not compared.
+# The release 1.0 gates of the old cones, with ten hold buffers and one
+# repair buffer on their nets, which drive nothing once the new cones feed
+# the 24 output intensity registers. Fill is not compared.
 except = [
+    "hold7577", "hold7614", "hold7639", "hold7646", "hold7688",
+    "hold7734", "hold7794", "hold7892", "hold7993", "hold8151",
     "place2852", "u_correct._1475_", "u_correct._1476_", "u_correct._1479_",
     "u_correct._1480_", "u_correct._1482_", "u_correct._1483_", "u_correct._1485_",
     "u_correct._1486_", "u_correct._1488_", "u_correct._1489_", "u_correct._1491_",
