@@ -20,6 +20,15 @@ this datasheet come from run s06, which passed sign-off (SIGNOFF PASS),
 unless a table names another run. They were read from its final database
 and sign-off report by ``make integration-figures``.
 
+Release 1.1 (specification, section 3.4) is an ECO on the layout of
+release 1.0. Its views, built by ``make eco-views`` into
+``build/eco1/flow``, have the same pins, pin order, outline and abstract:
+``bsu.lef`` of run f02 is byte for byte that of run s08. The worst port slacks
+of the hand-off constraints differ from release 1.0 by at most 0.32 ps
+(pixel output setup +13.82 ps against +14.14 ps), and the block's worst
+slacks are setup +10.52 ps at SS and hold +1.71 ps at FF (run s10). The
+figures below are those of release 1.0.
+
 1.1 Views
 ---------
 

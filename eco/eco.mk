@@ -16,7 +16,7 @@ ECO_LIBRARY = \
 	$(foreach group,AO OA SIMPLE,$(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_211120.lib.gz) \
 	$(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
-.PHONY: eco-source eco-bench eco-ci eco-synth eco eco-views eco-signoff eco-own-checks
+.PHONY: eco-source eco-bench eco-ci eco-synth eco eco-views eco-signoff eco-own-checks eco-picture
 
 # ------------------------------------------------------------------
 # Patched copy of the sources
@@ -100,3 +100,8 @@ eco-own-checks:
 	FLOORPLAN_ODB=build/flow/taps.odb $(MAKE) --no-print-directory -k $(ECO_CHECKS) \
 		targets targets-bad bus-plan bus-plan-bad scan-shift scan-shift-bad \
 		four-state four-state-bad four-state-netlist four-state-netlist-bad latency
+
+# The ECO layout with the new cells highlighted, for the run record
+eco-picture: eco
+	BUILD=$(ECO_FLOW) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/eco_picture.tcl \
+		> $(ECO_FLOW)/eco_picture.log 2>&1 || (tail -30 $(ECO_FLOW)/eco_picture.log; exit 1)

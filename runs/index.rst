@@ -59,6 +59,12 @@ t04    baad269       8       trim           +10.52   0          -4.72     0     
 s05    baad269       8       sign-off       +10.52   0          -4.72     0      0            9,684 / 22,605
 x01    ef24e3e       8       hold patch     +10.52   0          +1.64     0      0            -
 s06    c008fdf       8       sign-off       +10.52   0          +1.64     0      0            9,687 / 22,608
+s07    bcc85fe       8       routed ECO     -        -          -         0      -            stopped, out of memory (b)
+f01    1c6f22d       8       ECO trial (c)  -8.71    -29.13     -2.16     -      0            -
+s08    e2627ce       8       sign-off       +10.52   0          +1.64     0      0            9,687 / 22,608
+f02    e2627ce       8       1.1 ECO        +10.52   0          +1.71     -      0            -
+s09    e2627ce       8       1.1 sign-off   +10.52   0          +1.71     -      0            fails frozen (d)
+s10    14a4d9c       8       1.1 sign-off   +10.52   0          +1.71     -      0            9,690 / 22,608
 =====  ============  ======  =============  =======  =========  ========  =====  ===========  ===============================
 
 Each run has a record in this folder, named after the run.
@@ -66,3 +72,13 @@ Each run has a record in this folder, named after the run.
 (a) The GDS of s03 lost the router's patches, which the trim stage dropped
 by extracting before it saved (run s03). The router itself ended with no
 marker.
+
+(b) The kernel stopped the routed ECO stage of s07 for lack of memory while
+trial f01 routed beside it (runs/s07_f02_release_1_1.rst).
+
+(c) On the detailed route of s07, filled, which is not signed off; its
+slack is that of its starting database.
+
+(d) The frozen table of e2627ce did not name ten hold buffers that the ECO
+removes; s10 repeated the sign-off with them named, on the same build.
+

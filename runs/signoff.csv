@@ -15,3 +15,19 @@ bsu,setup_slack_ns,0.010519
 bsu,synth_cells,54192
 bsu,timed_endpoints,53338
 bsu,wire_length_um,532728
+bsu_eco1,bench_cycles_per_pixel,32
+bsu_eco1,bench_workload_end_ns,85391.4
+bsu_eco1,bench_workload_start_ns,52050
+bsu_eco1,cell_area_um2,9689.82
+bsu_eco1,core_area_um2,40068.8
+bsu_eco1,die_area_um2,40956.4
+bsu_eco1,excepted_endpoints,5342
+bsu_eco1,exceptions,12
+bsu_eco1,hold_slack_ns,0.00171
+bsu_eco1,max_delays_ns,5.8138
+bsu_eco1,period_ns,0.8138
+bsu_eco1,power_mw,228.348
+bsu_eco1,setup_slack_ns,0.010519
+bsu_eco1,synth_cells,54162
+bsu_eco1,timed_endpoints,53338
+bsu_eco1,wire_length_um,535238

@@ -4,65 +4,82 @@ Lusaka-BSU is the retroreflector bloom suppressor of an automotive lidar SoC.
 It takes the receiver's pixel stream (one pixel of two 40-bit returns every
 32 cycles of a 1.2288 GHz clock), predicts the stray light that saturated
 returns spread over a 7 by 15 pixel window, subtracts it from the returns near
-the seed's range and marks the residues under a threshold as bloom. It is one
-flat block in ASAP7 with 24 SRAM macros, built from SystemVerilog RTL with
-ORFS synthesis and the project's own Tcl stages.
+the seed's range and marks the residues under a threshold as bloom. Release
+1.1 also clears the intensity of every marked return. It is one flat block in
+ASAP7 with 24 SRAM macros, built from SystemVerilog RTL with ORFS synthesis
+and the project's own Tcl stages.
 
-![Routed design, run s06](runs/s06_routed.png)
+![Routed release 1.1 layout, run f02](runs/f02_routed.png)
 
-The block is **signed off**. `make signoff` on a clean checkout built the
-full-size design (8 lanes) to a filled GDS and gave SIGNOFF PASS (run s06,
-commit c008fdf): 27 checks passed, among them equivalence, gate-level
-simulation of both netlists, setup and hold in both modes at every corner,
-clock pin slew, DRC, LVS and IR drop, and the rest had nothing to judge.
-Every own check passed in the same run, and every bus of the bus plan runs
-on its planned layers. Nothing is pending.
+Both releases are **signed off**. One `make signoff` from a clean
+checkout with an empty build folder (commit e2627ce, 8 threads) rebuilt
+release 1.0 from its frozen sources and signed it off as `bsu` with SIGNOFF
+PASS (run s08, 27 checks passed). It then applied the release 1.1 ECO to
+that final database (run f02) and ran the `bsu_eco1` sign-off (run s09),
+which failed its frozen table alone: the table did not yet name ten hold
+buffers that the ECO removes. With them named (commit 14a4d9c),
+`signoff run signoff/bsu_eco1.toml --record` on the same build gave SIGNOFF
+PASS, 28 checks passed, frozen and the size goals included (run s10). No
+single `make signoff` has yet passed both levels in one go. Every own
+check passed on both layouts in the same make.
+
+## Releases
+
+A release is named by its commit, because a tag is not carried with the
+landed branch.
+
+| Release | Commit | What it is | Verdict |
+|---|---|---|---|
+| 1.0 | c008fdf (RTL, constraints, flow), 98c828e (as landed) | the block as specified, rule 3 of section 3.4 of the specification as first written | SIGNOFF PASS in run s06, and again in run s08 at e2627ce, figure for figure |
+| 1.1 | 14a4d9c (e2627ce built it) | release 1.0 with marked returns leaving at zero intensity, made as an ECO on the release 1.0 layout | SIGNOFF PASS in run s10 (`bsu_eco1`, frozen table included); run s09, the make's own sign-off step, failed only the frozen table |
+
+Release 1.0 stays rebuildable: its RTL and constraints equal the locked
+copies, and its flow files are unchanged, so `make signoff` rebuilds its
+database exactly and signs it off with `signoff/bsu.toml`. Release 1.1 is
+kept as patches in `eco/`, which make applies to a copy of the sources in
+`build/eco1/src`. The specification (section 3.4) and the interface
+description say what changed.
+
+The ECO synthesizes the patched copy with the flow's settings, finds the
+register inputs whose function changed (24, the output intensity bits),
+copies their cones into the release 1.0 database, removes the gates that
+then drive nothing, places the new cells with every other cell locked and
+routes only the nets whose pins changed. Its size, from run f02:
+
+| Figure | Bound (from the cone) | Run f02 |
+|---|---|---|
+| Cells added | 3,699 | 113 |
+| Cells removed | 3,738 | 59 (48 gates, 10 hold buffers, 1 repair buffer) |
+| Cells moved or resized | 0 | 0 and 0 |
+| Nets rerouted | 1,548 | 274 of 62,517 routed nets |
+| ECO layout run time | | 25 min 14 s at 8 threads, 30.4 GB peak |
 
 ## Targets and results
 
-Each target of the requirements is listed with the figure measured in the
-last whole run and the run behind it. Slack is at SS for setup and FF for
-hold, on parasitics extracted from the routed layout. The run records are in
-`runs/`.
+Each target of the requirements is listed with the figure measured on the
+release 1.1 layout (run s09, commit e2627ce) and on release 1.0 (run s08).
+Slack is at SS for setup and FF for hold, on parasitics extracted from the
+routed layout. The run records are in `runs/`.
 
-| Target | Requirement | Measured | Run, commit |
+| Target | Requirement | Release 1.1 (run s10) | Release 1.0 (run s08) |
 |---|---|---|---|
-| Core clock | 813.8 ps at SS | WNS +10.52 ps in func, +114.30 ps in shift | s06, c008fdf |
-| Hold at FF | no violation | +1.64 ps in both modes | s06, c008fdf |
-| Throughput | 32 cycles per pixel, every return a seed | 32 | s06, sign-off bench |
-| Update latency | at most 10 cycles, kernel read to bank write | 10 (8 and 16 lanes) | s06, latency bench |
-| Accumulate | one cycle from registered read data | one cycle into the write data register (review A1), met at SS | s06, c008fdf |
-| Cells | about 51,000, by `LANES` 8 to 16 | 54,192 at 8 lanes after synthesis, 51,069 logic cells at sign-off | s06, sign-off size check |
-| Outline | 3:2 at 52% starting utilization | 247.86 x 165.24 um die, 51.8% at the floorplan, 56.4% routed | s06, target report |
-| Pin sides | pixels west and east, ring north | pass | s06, target report |
-| SLVT share | at most 35% of cells | 25.0% of cells | s06, target report |
-| Clock insertion delay | at most 350 ps to every flop and macro pin | at most 334.5 ps to flops, 305.4 ps to the 40 macro pins | s06, target report |
-| Clock pin slew | 60 ps at TT (sign-off) | 38.1 ps | s06, c008fdf |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supplies alone on M8 and M9 | s06, routing check |
-| Static IR drop | under 2.5% per rail | 1.86% VDD, 1.97% VSS at 228.35 mW | s06, ir check |
-| Port budgets | 330 ps in, 410 ps out, 4.5 ns ring | met in both modes, worst setup +34.3 ps (pixel output), worst hold +16.8 ps (ring input) | s06, c008fdf |
-| Bus plan | agrees with the routed database | all 8 buses: bits, stations and 79 to 96% of length on the planned layers (doc/bus_plan.rst) | s06, bus plan report |
-| Bank fence density | under 65% (design review B1) | pass | s06, floorplan check |
-| DRC and LVS | no class beyond a stock block's | pass | s06, c008fdf |
-
-## Release
-
-Release 1.0 is tagged `v1.0`. Its RTL, constraints and flow are those of
-commit c008fdf, which run s06 signed off (SIGNOFF PASS, every own check
-passing, figures recorded in `runs/signoff.csv`); the tagged commit adds
-only the run record and documents. The release is rebuilt by
-
-    make signoff SIGNOFF_ARGS=--record
-
-on a clean checkout with an empty build folder, at the pinned 8 threads.
-`signoff run signoff/bsu.toml --release` on the build of run s06 also gave
-SIGNOFF PASS, with the locked limits compared and the recorded figures
-within their bounds.
-Run s06 was built in one build folder in three parts, because the ECO
-margin and the patch stage were committed while it ran, and each part
-redid only the stages whose inputs had changed (runs/s05_s06_signoff.rst).
-The parts that a single rebuild needs took 2 h 14 min together on this
-machine, with a peak of 28.6 GB in detailed routing.
+| Core clock | 813.8 ps at SS | WNS +10.52 ps in func, +114.30 ps in shift | +10.52 ps, +114.30 ps |
+| Hold at FF | no violation | +1.71 ps in both modes | +1.64 ps |
+| Throughput | 32 cycles per pixel, every return a seed | 32 | 32 |
+| Update latency | at most 10 cycles, kernel read to bank write | 10 (8 and 16 lanes) | 10 |
+| Accumulate | one cycle from registered read data | met at SS, as in release 1.0 | met at SS (review A1) |
+| Cells | about 51,000, by `LANES` 8 to 16 | 54,162 at 8 lanes after synthesis, 51,062 logic cells | 54,192 and 51,069 |
+| Outline | 3:2 at 52% starting utilization | 247.86 x 165.24 um die, 51.8% at the floorplan, 56.4% routed | same die, 56.4% routed |
+| Pin sides | pixels west and east, ring north | pass | pass |
+| SLVT share | at most 35% of cells | 25.0% of cells | 25.0% |
+| Clock insertion delay | at most 350 ps to every flop and macro pin | at most 334.5 ps to flops, 305.4 ps to the 40 macro pins | 334.5 ps and 305.4 ps |
+| Clock pin slew | 60 ps at TT (sign-off) | 38.1 ps | 38.1 ps |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supplies alone on M8 and M9 | same |
+| Static IR drop | under 2.5% per rail | 1.86% VDD, 1.97% VSS at 228.35 mW | 1.97% at 228.35 mW |
+| Port budgets | 330 ps in, 410 ps out, 4.5 ns ring | met in both modes | met |
+| Bus plan | agrees with the routed database | all 8 buses: bits, stations and 79 to 96% of length on the planned layers | all 8 buses |
+| DRC and LVS | no class beyond a stock block's | pass | pass |
+| Frozen layout | pins, pin order, outline, clock tree, placement kept | pass, 59 cells removed as listed | - |
 
 ## RTL freeze
 
@@ -88,14 +105,20 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
-`mutants`, the four-state reset simulation and its bad input, then the flow
-through placement with its constraint checks, the floorplan and scan check,
-each check on a damaged copy, and `signoff run --early` on the placed
-database. Other targets:
+`mutants` of release 1.0, the four-state reset simulation and its bad input,
+then the flow through placement with its constraint checks, the floorplan
+and scan check, each check on a damaged copy, `signoff run --early` on the
+placed database, and `lock`, `design` and `bench` of release 1.1
+(`bsu_eco1`) on the patched copy. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | the flow to GDS and every view, the whole sign-off run, and the own checks below |
+| `make signoff` | release 1.0 to GDS and every view, its whole sign-off run and the own checks below, then the release 1.1 ECO, its views, its sign-off run and the same own checks on its layout |
+| `make release-signoff` | the release 1.0 part of `make signoff` alone |
+| `make eco-signoff` | the release 1.1 part, on the release 1.0 build |
+| `make eco-source` | the patched copy of the sources in build/eco1/src |
+| `make eco-bench` | `lock`, `design`, `bench`, `coverage` and `mutants` of release 1.1 |
+| `make eco` | the ECO layout in build/eco1/flow: synthesis of the copy, cones, placement and routing |
 | `make place` | synthesis, floorplan, grid, scan and placement into build/flow |
 | `make -C flow gds views handoff` | clock tree, routing, ECO, threshold swaps, hold patch, fill, GDS, views and the hand-off check |
 | `make own-checks` | floorplan and scan check, target report, bus plan, scan shift, four-state (RTL and netlist) and latency benches, each with its bad input |
@@ -111,7 +134,10 @@ repeat exactly.
 
 ## Hand-off views
 
-`make -C flow gds views handoff` writes into build/flow:
+`make -C flow gds views handoff` writes the views of release 1.0 into
+build/flow, and `make eco-views` the same views of release 1.1 into
+build/eco1/flow. The LEF, pins and outline of release 1.1 equal those of
+release 1.0 (run s09):
 
 | File | Content |
 |---|---|
@@ -136,6 +162,7 @@ resets, scan and power data.
 | Folder | Contents |
 |---|---|
 | doc/ | specification, interface, design review, integration notes, bus plan |
+| eco/ | release 1.1: patches of the RTL, model and bench, cone finder, ECO layout script and its make rules |
 | rtl/ | the RTL, one module per file |
 | model/ | reference model |
 | tb/ | top-level, latency, scan shift and four-state testbenches |
@@ -143,7 +170,7 @@ resets, scan and power data.
 | tests/cases/ | kernel tables and their generator, faulty constraints, plans and fault lists for the checks' bad inputs |
 | constraints/ | SDC by mode |
 | flow/ | ORFS synthesis settings and the Tcl stages |
-| scripts/ | floorplan, flow, target, bus plan, scan and four-state checks |
+| scripts/ | floorplan, flow, target, bus plan, scan and four-state checks, ECO picture |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table, run records and layout pictures |
 
@@ -151,7 +178,27 @@ resets, scan and power data.
 
 Nothing stands in a pending list. These known weaknesses remain:
 
-- The routed ECO still reroutes the whole block (30 min), because the leaf
+- The release 1.1 ECO copies each changed cone from the patched synthesis
+  down to registers, so buffers that release 1.0 already had are copied
+  too: 113 cells replace 59. Cells of the `u_raw` module are among them and
+  are placed in the raw ring fence, and six inverters of `u_correct` joined
+  the fence of bank channel 0 beside the correction's flip-flops. No bank
+  cell was placed, moved or resized.
+- No single `make signoff` has passed both levels yet: its `bsu_eco1`
+  step (s09) failed the frozen table, and only the sign-off step was run
+  again (s10) after the table was completed.
+- The ECO's detailed route keeps every other wire, but the router still
+  passes over the whole block and moves the wires of nets beside the new
+  cells while it clears its markers: 102 existing nets changed in run
+  f02, among them clock nets (`clknet_0_clk`, `clknet_0_ring_clk`, `ring_clk` and one leaf net). The clock tree's cells, places
+  and sinks are unchanged. The route takes about 28 GB, as a full detailed
+  route does, so it must not run beside another route.
+- The ECO has no timing repair step, since the changed registers keep
+  large margins (run f02: setup +329.06 ps, hold +33.61 ps). A change that broke
+  timing would be caught only by the sign-off slack check.
+- The four-state check of release 1.1 runs on the RTL and on the patched
+  synthesis netlist, as in release 1.0, for the reason given below.
+- Release 1.0's own routed ECO still reroutes the whole block (30 min), because the leaf
   regrouping of the scan chains leaves long links on weak flop outputs (112
   data pins over 288 ps in s05). A leaf group can span a strip, which gives
   those links.
@@ -165,7 +212,12 @@ Nothing stands in a pending list. These known weaknesses remain:
   hold slack at sign-off (+1.64 ps) rests on those two last stages.
 - The router stops with DRT-1231 on an untouched pin when the patch stage
   routes incrementally. The stage retries with that net's wires removed,
-  which needed one retry in s06.
+  which needed one retry in s06 and s08. The release 1.1 ECO has the same
+  retry and needed none in f02.
+- The mutant draw of release 1.1 puts one mutant in `bsu_correction` and
+  none on the changed line. Ten faults planted there by hand in a copy of
+  the patched RTL were all caught by the `bloom` run; that trial is not
+  part of sign-off.
 - Mutant 96 (the scheduler's `written_delay_q`) changes behaviour only after
   a core reset of exactly one cycle, which the reset synchronizer and the
   specification's minimum length rule out. Mutant 108 (bank write enable
