@@ -276,7 +276,9 @@ in the port budgets, which count from the mean clock arrival.
 =========================
 
 - No single ``make signoff`` passed both levels: s09 failed its frozen
-  table, and s10 repeated only the sign-off step.
+  table, and s10 repeated only the sign-off step. The make of s08, f02 and
+  s09 took 3 h 56 min and ended with exit status 2 for that reason alone;
+  every own check in it passed.
 - The own checks of release 1.1 ran in the make on the f02 layout, not
   again after s10; the layout did not change between them.
 - The four-state check of release 1.1 runs on the RTL and the patched
