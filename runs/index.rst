@@ -65,6 +65,11 @@ s08    e2627ce       8       sign-off       +10.52   0          +1.64     0     
 f02    e2627ce       8       1.1 ECO        +10.52   0          +1.71     -      0            -
 s09    e2627ce       8       1.1 sign-off   +10.52   0          +1.71     -      0            fails frozen (d)
 s10    14a4d9c       8       1.1 sign-off   +10.52   0          +1.71     -      0            9,690 / 22,608
+f03    c239ead (e)   8       ECO trial      +10.52   0          +1.64     -      0            -
+s11    c239ead (e)   8       1.1 sign-off   +10.52   0          +1.64     -      fails (e)    9,690 / 22,608
+s12    c239ead       8       sign-off       +10.52   0          +1.64     0      0            9,687 / 22,608
+f04    c239ead       8       1.1 ECO        +10.52   0          +1.71     -      0            -
+s13    c239ead       8       1.1 sign-off   +10.52   0          +1.71     -      0            9,690 / 22,608
 =====  ============  ======  =============  =======  =========  ========  =====  ===========  ===============================
 
 Each run has a record in this folder, named after the run.
@@ -82,3 +87,7 @@ slack is that of its starting database.
 (d) The frozen table of e2627ce did not name ten hold buffers that the ECO
 removes; s10 repeated the sign-off with them named, on the same build.
 
+(e) Trial f03 ran a changed eco/layout.tcl, which holds every other wire
+during the ECO route, on the build of s08; it was not committed. Its
+sign-off s11 failed routing and drc on corner spacing between rerouted and
+held nets (runs/f03_s13_release_1_1_make.rst).

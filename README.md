@@ -11,17 +11,14 @@ and the project's own Tcl stages.
 
 ![Routed release 1.1 layout, run f02](runs/f02_routed.png)
 
-Both releases are **signed off**. One `make signoff` from a clean
-checkout with an empty build folder (commit e2627ce, 8 threads) rebuilt
-release 1.0 from its frozen sources and signed it off as `bsu` with SIGNOFF
-PASS (run s08, 27 checks passed). It then applied the release 1.1 ECO to
-that final database (run f02) and ran the `bsu_eco1` sign-off (run s09),
-which failed its frozen table alone: the table did not yet name ten hold
-buffers that the ECO removes. With them named (commit 14a4d9c),
-`signoff run signoff/bsu_eco1.toml --record` on the same build gave SIGNOFF
-PASS, 28 checks passed, frozen and the size goals included (run s10). No
-single `make signoff` has yet passed both levels in one go. Every own
-check passed on both layouts in the same make.
+Both releases are **signed off**. One `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout with an empty build folder (commit c239ead, 8
+threads, 3 h 25 min) rebuilt release 1.0 from its frozen sources and signed
+it off as `bsu` with SIGNOFF PASS (run s12, 27 checks passed). It then
+applied the release 1.1 ECO to that final database (run f04) and signed it
+off as `bsu_eco1` with SIGNOFF PASS (run s13, 28 checks passed, the frozen
+table and the size goals included). Every own check passed on both layouts
+in the same make.
 
 ## Releases
 
@@ -30,8 +27,8 @@ landed branch.
 
 | Release | Commit | What it is | Verdict |
 |---|---|---|---|
-| 1.0 | c008fdf (RTL, constraints, flow), 98c828e (as landed) | the block as specified, rule 3 of section 3.4 of the specification as first written | SIGNOFF PASS in run s06, and again in run s08 at e2627ce, figure for figure |
-| 1.1 | 14a4d9c (e2627ce built it) | release 1.0 with marked returns leaving at zero intensity, made as an ECO on the release 1.0 layout | SIGNOFF PASS in run s10 (`bsu_eco1`, frozen table included); run s09, the make's own sign-off step, failed only the frozen table |
+| 1.0 | c008fdf (RTL, constraints, flow), 98c828e (as landed) | the block as specified, rule 3 of section 3.4 of the specification as first written | SIGNOFF PASS in run s06, and again in runs s08 (e2627ce) and s12 (c239ead), figure for figure |
+| 1.1 | 14a4d9c (ECO files), c239ead (built and signed off in one make) | release 1.0 with marked returns leaving at zero intensity, made as an ECO on the release 1.0 layout | SIGNOFF PASS in run s13 (`bsu_eco1`, frozen table included), in the same make as s12; earlier in run s10 |
 
 Release 1.0 stays rebuildable: its RTL and constraints equal the locked
 copies, and its flow files are unchanged, so `make signoff` rebuilds its
@@ -44,24 +41,26 @@ The ECO synthesizes the patched copy with the flow's settings, finds the
 register inputs whose function changed (24, the output intensity bits),
 copies their cones into the release 1.0 database, removes the gates that
 then drive nothing, places the new cells with every other cell locked and
-routes only the nets whose pins changed. Its size, from run f02:
+routes only the nets whose pins changed. Its size, from run f04 (equal to
+run f02):
 
-| Figure | Bound (from the cone) | Run f02 |
+| Figure | Bound (from the cone) | Run f04 |
 |---|---|---|
 | Cells added | 3,699 | 113 |
 | Cells removed | 3,738 | 59 (48 gates, 10 hold buffers, 1 repair buffer) |
 | Cells moved or resized | 0 | 0 and 0 |
 | Nets rerouted | 1,548 | 274 of 62,517 routed nets |
-| ECO layout run time | | 25 min 14 s at 8 threads, 30.4 GB peak |
+| ECO layout run time | | 23 min 20 s at 8 threads, 30.4 GB peak |
 
 ## Targets and results
 
 Each target of the requirements is listed with the figure measured on the
-release 1.1 layout (run s09, commit e2627ce) and on release 1.0 (run s08).
+release 1.1 layout (run s13) and on release 1.0 (run s12), both from the
+make at commit c239ead.
 Slack is at SS for setup and FF for hold, on parasitics extracted from the
 routed layout. The run records are in `runs/`.
 
-| Target | Requirement | Release 1.1 (run s10) | Release 1.0 (run s08) |
+| Target | Requirement | Release 1.1 (run s13) | Release 1.0 (run s12) |
 |---|---|---|---|
 | Core clock | 813.8 ps at SS | WNS +10.52 ps in func, +114.30 ps in shift | +10.52 ps, +114.30 ps |
 | Hold at FF | no violation | +1.71 ps in both modes | +1.64 ps |
@@ -137,7 +136,7 @@ repeat exactly.
 `make -C flow gds views handoff` writes the views of release 1.0 into
 build/flow, and `make eco-views` the same views of release 1.1 into
 build/eco1/flow. The LEF, pins and outline of release 1.1 equal those of
-release 1.0 (run s09):
+release 1.0 (runs f04 and s13):
 
 | File | Content |
 |---|---|
@@ -184,17 +183,18 @@ Nothing stands in a pending list. These known weaknesses remain:
   are placed in the raw ring fence, and six inverters of `u_correct` joined
   the fence of bank channel 0 beside the correction's flip-flops. No bank
   cell was placed, moved or resized.
-- No single `make signoff` has passed both levels yet: its `bsu_eco1`
-  step (s09) failed the frozen table, and only the sign-off step was run
-  again (s10) after the table was completed.
 - The ECO's detailed route keeps every other wire, but the router still
   passes over the whole block and moves the wires of nets beside the new
   cells while it clears its markers: 102 existing nets changed in run
   f02, among them clock nets (`clknet_0_clk`, `clknet_0_ring_clk`, `ring_clk` and one leaf net). The clock tree's cells, places
-  and sinks are unchanged. The route takes about 28 GB, as a full detailed
-  route does, so it must not run beside another route.
+  and sinks are unchanged. The route takes about 30 GB, as a full detailed
+  route does, so it must not run beside another route. Trial f03 held every
+  other wire as special wiring during the route (11.4 GB, 259 nets
+  rerouted), but the router then broke the corner spacing rule against the
+  held wires at 35 places, and its sign-off (s11) failed routing and drc,
+  so it was not adopted.
 - The ECO has no timing repair step, since the changed registers keep
-  large margins (run f02: setup +329.06 ps, hold +33.61 ps). A change that broke
+  large margins (runs f02 and f04: setup +329.06 ps, hold +33.61 ps). A change that broke
   timing would be caught only by the sign-off slack check.
 - The four-state check of release 1.1 runs on the RTL and on the patched
   synthesis netlist, as in release 1.0, for the reason given below.
@@ -212,8 +212,8 @@ Nothing stands in a pending list. These known weaknesses remain:
   hold slack at sign-off (+1.64 ps) rests on those two last stages.
 - The router stops with DRT-1231 on an untouched pin when the patch stage
   routes incrementally. The stage retries with that net's wires removed,
-  which needed one retry in s06 and s08. The release 1.1 ECO has the same
-  retry and needed none in f02.
+  which needed one retry in s06, s08 and s12. The release 1.1 ECO has the
+  same retry and needed none in f02 or f04.
 - The mutant draw of release 1.1 puts one mutant in `bsu_correction` and
   none on the changed line. Ten faults planted there by hand in a copy of
   the patched RTL were all caught by the `bloom` run; that trial is not
