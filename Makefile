@@ -7,9 +7,6 @@ SHELL       := /bin/bash
 
 THREADS ?= 8
 
-# The folder of the sources that the benches and the four-state check read.
-# The release 1.1 ECO points it at its patched copy.
-SOURCE  ?= .
 FLOW     = $(MAKE) --no-print-directory -C flow THREADS=$(THREADS)
 CONFIG   = signoff/bsu.toml
 
@@ -30,8 +27,8 @@ lanes:
 	tclsh tb/run_bench.tcl -lanes 16
 
 latency:
-	tclsh $(SOURCE)/tb/run_bench.tcl -lanes 8 -latency
-	tclsh $(SOURCE)/tb/run_bench.tcl -lanes 16 -latency
+	tclsh tb/run_bench.tcl -lanes 8 -latency
+	tclsh tb/run_bench.tcl -lanes 16 -latency
 
 # ------------------------------------------------------------------
 # Flow
@@ -123,12 +120,12 @@ scan-shift-bad:
 
 four-state:
 	mkdir -p $(OWN_CHECKS)
-	tclsh $(SOURCE)/scripts/four_state.tcl -build $(OWN_CHECKS)/four_state | tee $(OWN_CHECKS)/four_state.log
+	tclsh scripts/four_state.tcl -build $(OWN_CHECKS)/four_state | tee $(OWN_CHECKS)/four_state.log
 
 # A copy whose output column start has no reset must fail on that port alone.
 four-state-bad:
 	mkdir -p $(OWN_CHECKS)
-	! tclsh $(SOURCE)/scripts/four_state.tcl -build $(OWN_CHECKS)/four_state_bad \
+	! tclsh scripts/four_state.tcl -build $(OWN_CHECKS)/four_state_bad \
 		-faults tests/cases/four_state_faults.txt > $(OWN_CHECKS)/four_state_bad.log
 	grep '^FAIL pix_out_col_start ' $(OWN_CHECKS)/four_state_bad.log
 	test $$(grep -c '^PASS ' $(OWN_CHECKS)/four_state_bad.log) -eq 6
@@ -140,14 +137,14 @@ FOUR_STATE_NETLIST ?= build/flow/bsu_synth.v
 
 four-state-netlist:
 	mkdir -p $(OWN_CHECKS)
-	tclsh $(SOURCE)/scripts/four_state.tcl -netlist $(FOUR_STATE_NETLIST) -build $(OWN_CHECKS)/four_state_netlist \
+	tclsh scripts/four_state.tcl -netlist $(FOUR_STATE_NETLIST) -build $(OWN_CHECKS)/four_state_netlist \
 		| tee $(OWN_CHECKS)/four_state_netlist.log
 
 # A copy whose output column start flop holds its own output must fail on
 # that port alone.
 four-state-netlist-bad:
 	mkdir -p $(OWN_CHECKS)
-	! tclsh $(SOURCE)/scripts/four_state.tcl -netlist $(FOUR_STATE_NETLIST) -build $(OWN_CHECKS)/four_state_netlist_bad \
+	! tclsh scripts/four_state.tcl -netlist $(FOUR_STATE_NETLIST) -build $(OWN_CHECKS)/four_state_netlist_bad \
 		-faults tests/cases/four_state_netlist_faults.txt > $(OWN_CHECKS)/four_state_netlist_bad.log
 	grep '^FAIL pix_out_col_start ' $(OWN_CHECKS)/four_state_netlist_bad.log
 	test $$(grep -c '^PASS ' $(OWN_CHECKS)/four_state_netlist_bad.log) -eq 6
@@ -162,24 +159,18 @@ four-state-netlist-bad:
 ci:
 	$(FLOW) ci ci-bad check check-bad early
 
-test: bench four-state four-state-bad ci eco-ci
+test: bench four-state four-state-bad ci
 
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
-# Release 1.0 from a clean checkout to GDS and the views for chip
+# The release from a clean checkout to GDS and the views for chip
 # assembly, every sign-off check in both modes at SS and FF, and then the
-# project's own scripts on the final design. The release 1.1 ECO follows on
-# that database, with its own sign-off and scripts. The own scripts run
-# even when sign-off fails, and the target fails when any part did.
+# project's own scripts on the final design. The own scripts run even when
+# sign-off fails, and the target fails when either did.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-signoff:
-	$(MAKE) --no-print-directory release-signoff; \
-		release=$$?; \
-		$(MAKE) --no-print-directory eco-signoff; \
-		eco=$$?; \
-		test $$release -eq 0 -a $$eco -eq 0
+signoff: release-signoff
 
 release-signoff:
 	$(FLOW) gds views handoff
@@ -193,9 +184,3 @@ own-checks: check targets targets-bad bus-plan bus-plan-bad scan-shift scan-shif
 
 clean:
 	$(FLOW) clean
-
-# ------------------------------------------------------------------
-# Release 1.1 ECO
-# ------------------------------------------------------------------
-
-include eco/eco.mk

@@ -76,7 +76,8 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=handshakes +seed=1",
-      "+test=handshakes +seed=2"
+      "+test=handshakes +seed=2",
+      "+test=bloom"
     ]
   },
   "spec": "doc/spec.rst",

@@ -160,7 +160,7 @@ module bsu_correction (
             corrected[x] = returns[x];
             corrected[x][2] = 1'b0;
             if (correct_q) begin
-                corrected[x][23:12] = intensity_q;
+                corrected[x][23:12] = bloom_q ? 12'd0 : intensity_q;
                 corrected[x][2]     = bloom_q;
             end
             if (!retire_row_valid) begin
