@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# back.mk : clock tree, routing, ECO and layout views of the BSU
+# back.mk : clock tree, routing, repair and layout views of the BSU
 # ------------------------------------------------------------------
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -10,7 +10,7 @@ define stage
 	$(OPENROAD) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || (tail -30 $(BUILD)/$(1).log; exit 1)
 endef
 
-.PHONY: cts groute route eco trim patch finish gds views
+.PHONY: cts groute route trim patch finish gds views
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -45,20 +45,12 @@ $(BUILD)/route.inputs: $(BUILD)/antenna.odb
 $(BUILD)/routed.odb: $(BUILD)/route.inputs
 	$(call stage,detail_route)
 
-eco: $(BUILD)/eco.odb
-
-IN_eco = $(BUILD)/routed.odb $(ROOT)/flow/eco.tcl $(SETUP)
-$(BUILD)/eco.inputs: $(BUILD)/routed.odb
-
-$(BUILD)/eco.odb: $(BUILD)/eco.inputs
-	$(call stage,eco)
-
 # Threshold-voltage swaps keep every wire, so this last repair needs no
 # routing.
 trim: $(BUILD)/trim.odb
 
-IN_trim = $(BUILD)/eco.odb $(ROOT)/flow/trim.tcl $(SETUP)
-$(BUILD)/trim.inputs: $(BUILD)/eco.odb
+IN_trim = $(BUILD)/routed.odb $(ROOT)/flow/trim.tcl $(SETUP)
+$(BUILD)/trim.inputs: $(BUILD)/routed.odb
 
 $(BUILD)/trim.odb: $(BUILD)/trim.inputs
 	$(call stage,trim)

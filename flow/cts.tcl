@@ -77,22 +77,29 @@ proc join_fences {} {
 # ------------------------------------------------------------------
 
 # The tree builder gives macros a tree of their own, clocked well ahead of
-# the flops. The 40 macro clock pins are therefore taken off the clock net
+# the flops. Each of the 40 macro clock pins is driven by its own clock
+# gate in the macro wrapper, so those gates are taken off the clock net
 # here and hung on the register tree once it is built.
-set macro_pins {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-            lappend macro_pins $iterm
-            $iterm disconnect
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+            continue
         }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+        }
+        set gate [$driver getInst]
+        [$gate findITerm CLK] disconnect
+        lappend macro_gates [list $gate $iterm]
     }
 }
-if {[llength $macro_pins] != 40} {
-    error "expected 40 macro clock pins, found [llength $macro_pins]"
+if {[llength $macro_gates] != 40} {
+    error "expected 40 macro clock gates, found [llength $macro_gates]"
 }
 
 # ------------------------------------------------------------------
@@ -435,33 +442,28 @@ proc best_net {iterm target delay} {
     error "no clock net within 120 um of [[$iterm getInst] getName]"
 }
 
-# Each pin gets its own buffer in the channel that the macro pins face.
-set macro_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
-set buffers      {}
-set index        0
-foreach iterm $macro_pins {
+# Each gate goes into the channel that the macro pins face, 2 um from the
+# macro at the height of its pin. A macro clock pin loads 25 fF, on which
+# the x5 gate gives about 38 ps of slew at the typical corner.
+set macro_gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
+foreach entry $macro_gates {
+    lassign $entry gate iterm
     set macro  [$iterm getInst]
     set box    [$macro getBBox]
     set offset [expr {2 * $dbu}]
-    set x      [expr {[$macro getOrient] eq "MY" ? [$box xMax] + $offset : [$box xMin] - $offset - [$macro_buffer getWidth]}]
-    set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$index"]
-    $buffer setLocation $x [lindex [centre_of $iterm] 1]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [best_net $iterm [macro_target $iterm] 30.0]
-    set output [odb::dbNet_create $block "clk_macro_$index"]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
-    $iterm connect $output
-    lappend buffers [list $buffer $iterm]
-    incr index
+    $gate swapMaster $macro_gate_master
+    set x      [expr {[$macro getOrient] eq "MY" ? [$box xMax] + $offset : [$box xMin] - $offset - [$macro_gate_master getWidth]}]
+    $gate setLocation $x [lindex [centre_of $iterm] 1]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect [best_net $iterm [macro_target $iterm] 35.0]
 }
 global_connect
 
-# A second pass uses the delay that each buffer has now.
+# A second pass uses the delay that each gate has now.
 estimate_parasitics -placement
-foreach entry $buffers {
-    lassign $entry buffer iterm
-    set input [$buffer findITerm A]
+foreach entry $macro_gates {
+    lassign $entry gate iterm
+    set input [$gate findITerm CLK]
     set delay [expr {[arrival $iterm] - [net_arrival [$input getNet]]}]
     set net   [best_net $iterm [macro_target $iterm] $delay]
     if {$net ne [$input getNet]} {
@@ -628,6 +630,163 @@ foreach inst [$block getInsts] {
 puts "Clock buffers moved into the fence of their sinks: $pulled"
 
 # ------------------------------------------------------------------
+# Slow clock leaves
+# ------------------------------------------------------------------
+
+# Sign-off holds clock pins to 60 ps at the typical corner, which reads
+# about 7% higher at the slow one. Release 1.1 split its slow leaves after
+# routing. On its tree stage the estimate already showed them: the ten nets
+# over 45 ps after routing read 47 to 74 ps here, and no routed net was
+# more than 10 ps slower than its estimate. Each net whose sinks see more
+# than 40 ps at the slow corner is therefore split here, in two groups of
+# nearby sinks, and the second group gets a copy of the driver with the
+# same inputs at the centre of its sinks. A split net is checked again in
+# the next round.
+proc slow_clock_drivers {} {
+    set drivers [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin slew_max_rise] <= 40.0 && [get_property $pin slew_max_fall] <= 40.0} {
+            continue
+        }
+        set net    [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        dict set drivers [$inst getName] $inst
+    }
+    return $drivers
+}
+
+# Two groups by alternating assignment and centres, starting from the two
+# sinks furthest apart along the net's wider side
+proc two_groups {sinks} {
+    set xs   [lmap sink $sinks {lindex $sink 0}]
+    set ys   [lmap sink $sinks {lindex $sink 1}]
+    set wide [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set sorted  [lsort -integer -index $wide $sinks]
+    set centres [list [lrange [lindex $sorted 0] 0 1] [lrange [lindex $sorted end] 0 1]]
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set groups {{} {}}
+        foreach sink $sorted {
+            lassign $sink x y
+            set distances [lmap centre $centres {expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}}]
+            set side [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+            lset groups $side [linsert [lindex $groups $side] end $sink]
+        }
+        if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} {
+            set half [expr {[llength $sorted] / 2}]
+            return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+        }
+        set centres [lmap group $groups {
+            list [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}] \
+                 [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        }]
+    }
+    return $groups
+}
+
+# The driver goes to the centre of its sinks, inside the fence that holds
+# most of them, or outside every fence when most lie outside them.
+proc place_driver {inst sinks} {
+    set master [$inst getMaster]
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / double([llength $sinks]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks]))}]
+    set votes [dict create]
+    foreach sink $sinks {
+        dict incr votes [region_at [lindex $sink 0] [lindex $sink 1]]
+    }
+    set best NULL
+    dict for {region count} $votes {
+        if {$best eq "NULL" || $count > [dict get $votes $best]} {
+            set best $region
+        }
+    }
+    if {[$inst getRegion] ne "NULL" && [$inst getRegion] ne $best} {
+        [$inst getGroup] removeInst $inst
+        [$inst getRegion] removeInst $inst
+    }
+    if {$best ne "NULL"} {
+        set box [lindex [$best getBoundaries] 0]
+        set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+        if {[$inst getRegion] eq "NULL"} {
+            $best addInst $inst
+            [lindex [$best getGroups] 0] addInst $inst
+        }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return [format "(%.1f, %.1f) in %s" [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$best eq "NULL" ? "no fence" : [$best getName]}]]
+}
+
+# A net that feeds further clock buffers or gates keeps its driver where
+# it is, because moving it shifts the latency of whole subtrees (moving
+# them all opened hold misses of 17 ps in a trial on run s04).
+proc leaf_net {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        foreach other [[$iterm getInst] getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set slow_drivers [slow_clock_drivers]
+    puts "Round $round: clock drivers with a slow edge at a sink: [dict size $slow_drivers]"
+    if {[dict size $slow_drivers] == 0} {
+        break
+    }
+    set split 0
+    dict for {name inst} $slow_drivers {
+        set output [$inst getFirstOutput]
+        set net    [$output getNet]
+        set sinks  {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks [list {*}[[$iterm getInst] getLocation] $iterm]
+            }
+        }
+        if {[llength $sinks] < 4} {
+            continue
+        }
+        lassign [two_groups $sinks] kept moved
+
+        set copy [odb::dbInst_create $block [$inst getMaster] "${name}_split$round"]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set half [odb::dbNet_create $block "[$net getName]_split$round"]
+        $half setSigType CLOCK
+        [$copy findITerm [[$output getMTerm] getName]] connect $half
+        foreach sink $moved {
+            set iterm [lindex $sink 2]
+            $iterm disconnect
+            $iterm connect $half
+        }
+        set kept_at  "(kept in place)"
+        if {[leaf_net $net]} {
+            set kept_at [place_driver $inst $kept]
+        }
+        set moved_at [place_driver $copy $moved]
+        incr split
+        puts "Clock net [$net getName]: [llength $kept] sinks kept at $kept_at, [llength $moved] moved to ${name}_split$round at $moved_at"
+    }
+    global_connect
+    puts "Round $round: clock nets split: $split"
+}
+
+# ------------------------------------------------------------------
 # Scan order by leaf
 # ------------------------------------------------------------------
 
@@ -740,6 +899,25 @@ dict for {key values} $classes {
         puts "WARNING: $key insertion delay over 350 ps"
     }
 }
+
+# Clock pin slew at the slow corner, on estimated wires
+set worst_slew 0.0
+set worst_pin  ""
+set over       0
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk] [get_pins -hierarchical */rclk] [get_pins -hierarchical */wclk]] {
+    if {[get_nets -quiet -of_objects $pin] eq ""} {
+        continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > 40.0} {
+        incr over
+    }
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin  [get_full_name $pin]
+    }
+}
+puts [format "Clock pin slew at the slow corner: worst %.1f ps at %s, %d pins over 40 ps" $worst_slew $worst_pin $over]
 
 # Clock buffers against the macro boxes
 set macros {}

@@ -469,7 +469,10 @@ report_slack "global route"
 # Repair on global-route parasitics
 # ------------------------------------------------------------------
 
-repair_design -slew_margin 10 -cap_margin 10
+# Release 1.1 mended its slow data pins after routing. Its routed scan
+# links read up to 354 ps at the slow corner against Liberty's 320 ps,
+# after a repair here to 288 ps, so the slew margin is 25%.
+repair_design -slew_margin 25 -cap_margin 10
 global_route -start_incremental
 join_fences
 detailed_placement -max_displacement {500 100}

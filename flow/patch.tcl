@@ -11,15 +11,15 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 
 set block [ord::get_db_block]
 
-# The swaps keep every wire, so the ECO stage's parasitics still hold. They
+# The swaps keep every wire, so the routed parasitics still hold. They
 # are read before the constraints and again after them, as in the trim
 # stage, so that the port budgets count from the same register as at
 # sign-off.
-read_spef -corner slow $build/eco.spef
-read_spef -corner fast $build/eco.spef
+read_spef -corner slow $build/routed.spef
+read_spef -corner fast $build/routed.spef
 read_constraints
-read_spef -corner slow $build/eco.spef
-read_spef -corner fast $build/eco.spef
+read_spef -corner slow $build/routed.spef
+read_spef -corner fast $build/routed.spef
 
 proc report_slack {stage} {
     puts [format "Slack %s: setup %.2f ps (TNS %.2f), hold %.2f ps (TNS %.2f)" $stage \
@@ -35,7 +35,7 @@ report_slack "before the patch"
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0.0} {
     puts "Patch: no hold miss, the database passes through unchanged"
     file copy -force $build/trim.odb $build/patch.odb
-    file copy -force $build/eco.spef $build/patch.spef
+    file copy -force $build/routed.spef $build/patch.spef
     exit
 }
 

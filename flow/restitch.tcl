@@ -21,7 +21,9 @@ proc scan_load {net {depth 0}} {
             return $iterm
         }
     }
-    if {$depth >= 3} {
+    # A scan input behind a high-fanout select's buffer tree sat four
+    # buffers deep after placement.
+    if {$depth >= 5} {
         return NULL
     }
     foreach iterm [$net getITerms] {
@@ -69,7 +71,7 @@ proc trace_chain {index} {
     set net  [[$block findBTerm "scan_in\[$index\]"] getNet]
     set head NULL
     for {set depth 0} {$depth < 4 && $head eq "NULL"} {incr depth} {
-        set si [scan_load $net 3]
+        set si [scan_load $net 5]
         if {$si ne "NULL"} {
             set head $net
             break

@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 
-read_db $build/eco.odb
+read_db $build/routed.odb
 set ::clock_tree_built 1
 source_parasitics
 
@@ -20,7 +20,7 @@ set db    [ord::get_db]
 # Parasitics
 # ------------------------------------------------------------------
 
-# The ECO stage writes the parasitics of its database. Extracting here
+# The detailed route stage writes the parasitics of its database. Extracting here
 # would drop the router's patches from the database that is saved (run s03
 # lost 12 of them, and the GDS broke via enclosure rules by the thousand).
 #
@@ -31,11 +31,11 @@ set db    [ord::get_db]
 # SPEF is therefore read first, and again after the SDC, as sign-off does,
 # because the timer keeps the reduced net models that the SDC's arrival
 # query built.
-read_spef -corner slow $build/eco.spef
-read_spef -corner fast $build/eco.spef
+read_spef -corner slow $build/routed.spef
+read_spef -corner fast $build/routed.spef
 read_constraints
-read_spef -corner slow $build/eco.spef
-read_spef -corner fast $build/eco.spef
+read_spef -corner slow $build/routed.spef
+read_spef -corner fast $build/routed.spef
 
 # Sign-off times one corner at a time, so its reference register is the
 # one nearest the slow corner's mean. With both corners loaded, this

@@ -54,11 +54,12 @@ puts "Cells swapped to SLVT: $swapped"
 # A kernel macro loses its clock.
 [[find_inst u_kernel.g_macro[0].u_ram.u_macro] findITerm clk] disconnect
 
-# The last two buffers before a bank's write clock become hold buffers,
-# which are far too slow for a tree. The nets keep their names, so the
-# parasitics still apply.
+# The last two buffers before a bank's write clock gate become hold
+# buffers, which are far too slow for a tree. The nets keep their names,
+# so the parasitics still apply.
 set slow  [$db findMaster HB1xp67_ASAP7_75t_R]
-set net   [[[find_inst u_banks.g_bank[15].u_bank.u_ram.u_macro] findITerm wclk] getNet]
+set gate  [driver_of [[[find_inst u_banks.g_bank[15].u_bank.u_ram.u_macro] findITerm wclk] getNet]]
+set net   [[$gate findITerm CLK] getNet]
 for {set stage 0} {$stage < 2} {incr stage} {
     set buffer [driver_of $net]
     puts "Clock buffer [$buffer getName] slowed"

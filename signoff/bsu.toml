@@ -131,3 +131,35 @@ scheme = "qualified"
 from   = ["u_ctrl.u_core.snapshot"]
 to     = ["u_ctrl.u_registers.cnt_early_q", "u_ctrl.u_registers.cnt_long_q", "u_ctrl.u_registers.cnt_seeds_q", "u_ctrl.u_registers.cnt_bloom_q"]
 reason = "the snapshot register is held from capture until the request falls, and the counter registers' clock gate opens only on the synchronized snapshot acknowledge (Specification, section 6.2 Handshakes)"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# Macro clocks gated by their port enables. The expected figure is about
+# 155 mW (Specification, section 8.4), so the bound leaves 15 mW for the
+# gates, their enable wiring and the error of the busy-cycle estimate.
+[[goal]]
+figure = "power_mw"
+max    = 170
+
+# ------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------
+
+# Each macro wrapper counts the edges at its gated clock pins against its
+# port operations. A gate held open changes no output, so only that count
+# can fail it. Sign-off simulates its mutants without assertions, so the
+# second fault plants the bank write enable stuck at 1 that its mutant 108
+# leaves alive.
+[[fault]]
+patch = "tests/cases/clock_gate_open.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/cases/write_enable_stuck.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/cases/kernel_gate_shut.patch"
+fails = "bench:run/test=workload"
