@@ -10,7 +10,7 @@ THREADS ?= 8
 FLOW     = $(MAKE) --no-print-directory -C flow THREADS=$(THREADS)
 CONFIG   = signoff/bsu.toml
 
-.PHONY: all test bench lanes latency synth place image check early ci signoff release-signoff own-checks clean
+.PHONY: all test bench lanes latency gate-activity synth place image check early ci signoff release-signoff own-checks clean
 
 all: place image
 
@@ -37,6 +37,11 @@ latency:
 synth place image check early:
 	$(FLOW) $@
 
+# Edges at every gated macro clock pin in the workload window of the
+# locked bench, with the clock power that they draw
+gate-activity:
+	tclsh scripts/gate_activity.tcl -build build/gate_activity -out build/gate_activity/table.txt
+
 # ------------------------------------------------------------------
 # Own targets and bus plan of the routed design
 # ------------------------------------------------------------------
@@ -56,7 +61,7 @@ targets:
 targets-bad:
 	$(ROUTED_TCL) scripts/damage_targets.tcl > $(ROUTED)/damage_targets.log 2>&1
 	export TARGET_ODB=$(ROUTED)/damaged_final.odb FLOORPLAN_ODB=$(ROUTED)/absent_floorplan.odb \
-		INSERTION_REPORT=$(ROUTED)/insertion_damaged.rpt; \
+		INSERTION_REPORT=$(ROUTED)/insertion_damaged.rpt GATE_REPORT=$(ROUTED)/gate_enables_damaged.rpt; \
 		! ($(ROUTED_TCL) scripts/report_targets.tcl > $(ROUTED)/targets_damaged.log 2>&1)
 	grep '^FAIL utilization:.*not found' $(ROUTED)/targets_damaged.log
 	grep '^FAIL outline:' $(ROUTED)/targets_damaged.log
@@ -64,6 +69,7 @@ targets-bad:
 	grep '^FAIL clock_pins:.*u_kernel\.g_macro\[0\]\.u_ram\.u_macro/clk' $(ROUTED)/targets_damaged.log
 	grep '^FAIL insertion_macro:.*g_bank\[15\]\.u_bank\.u_ram\.u_macro/wclk' $(ROUTED)/targets_damaged.log
 	grep '^FAIL slvt_share:' $(ROUTED)/targets_damaged.log
+	grep '^FAIL gate_enables:.*u_raw\.g_macro\[1\]\.u_ram\.u_clock_gate\.u_icg/ENA (not timed)' $(ROUTED)/targets_damaged.log
 
 # Each bus of the specification's bus plan, traced in the final netlist and
 # measured on its routed wires, with a table for the run record

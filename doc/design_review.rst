@@ -128,3 +128,37 @@ A4    A copy of a bank's write gate clocks the write         serious   Each writ
       register 45 ps before the selects, and setup misses              its registers about 25 ps after the latest select
       by 16 ps (run s01)
 ====  =====================================================  ========  ==========================================================  ===================================
+
+6 Release 1.2 power recovery
+============================
+
+The plan of release 1.2, which gates each macro clock by its port enable,
+was read by a reviewer who had no part in it. The power arithmetic was
+recomputed and holds. The findings are listed below.
+
+====  =====================================================  ========  ==========================================================  ===================================
+ID    Failing case                                           Severity  Fix                                                         Covered by
+====  =====================================================  ========  ==========================================================  ===================================
+R1    A 3-bit raw ring tag cannot tell column c from c - 8:  none      None needed. Each ring slot keeps its accepted row count    bench ``cases`` (long column, two
+      columns 4 and 8 end at row 100 while macro 0 still               and whether its column started after the last core reset    1-row columns and a 16-row one on
+      holds column 0 below, or a short column follows a                (section 3.4 rule 1, section 4.6), so stale rows leave      one macro), ``bsu_ring_tag_tb``
+      core reset                                                       with both returns zero. The design has no column tag        (both cases, 155 stale rows each)
+R2    The plan's write edge is K9 in one section and K10     minor     Each write gate takes the wrapper's own write enable,       all bench runs, latency bench,
+      in another; a gate built for K9 blocks every write               which the macro samples at K10                              sign-off ``faults``
+R3    The fixed 60 mW of macro power might be counted        refuted   Sign-off adds the fixed figure to each macro once; macro    run record of release 1.2
+      twice or not at all                                              power is recorded with and without it (section 7.5)
+R4    A gate stuck open changes no output and costs about    minor     Each wrapper counts the edges at its gated clock pins       sign-off ``faults`` (gate tied
+      1.9 mW, inside the goal's margin                                 against its port operations and asserts that they agree     open, write enable stuck at 1,
+                                                                                                                                   kernel gate shut)
+R5    Raw ring enables come from pixel acceptance at the     minor     Every gate enable is timed; an enable under 100 ps of       target report ``gate_enables``
+      input registers, up to 150 um from the gates                     setup slack at SS is to be registered in the channel
+R6    The plan's first region table overlaps the bank        minor     The regions in force are those of section 7.2               floorplan check in CI
+      strips
+R7    Contributions 6 and 3 share class 0, so the weaker     minor     Section 3.3 states the claim for contributions of at        bench ``cases`` (order cases)
+      one's range is kept although 6 is twice 3                        least 8; the function is unchanged
+====  =====================================================  ========  ==========================================================  ===================================
+
+Sign-off simulates its mutants without assertions, so the edge count of R4
+cannot catch a mutant. The bank write enable stuck at 1 (mutant 108, a
+survivor since release 1.0) is therefore also planted as a fault, and the
+edge count stops the workload run on it.

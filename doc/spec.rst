@@ -168,8 +168,10 @@ entry (P_R, P_C, P_V) of its target pixel as follows.
   stay.
 
 The stored range is therefore the strongest contributor's whenever that
-contribution is at least twice every other one, and otherwise belongs to a
-contributor within a factor of two of it. Updates of one entry are applied in
+contribution is at least 8 and at least twice every other one, and otherwise
+belongs to a contributor within a factor of two of it. Contributions under 8
+share class 0, so among them the last one's range is kept (6 and then 3 keep
+the range of the 3). Updates of one entry are applied in
 the order of their kernel reads.
 
 3.4 Retirement and correction
@@ -428,6 +430,8 @@ within one flop, so no chain is much longer than the mean. Clock
 gates are integrated clock-gating cells, whose test enable is ``scan_en``.
 Macro chip, read and write enables are held off while ``scan_en`` or
 ``test_mode`` is high, so shifting never changes a table or a prediction.
+The macro clock gates (section 7.5) take those held enables and have their
+test enable tied low, so no macro clock runs in scan shift.
 
 6 Control ring
 ==============
@@ -578,18 +582,33 @@ every region after hold repair.
 --------------
 
 ``clk`` enters on the north edge over a bank channel. A trunk on M7 and M6
-feeds a tree whose root is placed in free rows near the die centre. The 40
-macro clock pins are hung on the register tree after it is built. Read
-clocks may be taken early against their flip-flops to meet the macros' 50 ps
-hold time. Write clocks are balanced with the flip-flops of their own bank,
-because the write data register leaves the write pins a whole cycle.
+feeds a tree whose root is placed in free rows near the die centre. Each of
+the 40 macro clock pins is driven by its own clock gate (section 7.5),
+which is placed in the macro's channel 2 um from the macro, level with its
+pin. The gates are taken off the clock net while the tree is built and are
+then hung on the register tree. Read clocks may be taken early against their
+flip-flops to meet the macros' 50 ps hold time. Write clocks are balanced
+with the flip-flops of their own bank, because the write data register
+leaves the write pins a whole cycle. No macro clock is taken later than
+320 ps, which keeps every gated pin inside the 350 ps insertion limit.
+
+A leaf buffer that the tree builder leaves outside every fence is moved to
+the centre of its sinks, inside the fence that holds most of them, or
+outside every fence when most of its sinks lie outside. Buffers that drive
+further buffers or gates stay where the builder put them. A clock net
+whose sinks still see more than 40 ps at SS on estimated wires is then
+split in two groups of neighbouring sinks, each with its own driver at the
+centre of its group. The estimate at the tree stage was within 10 ps of the
+routed figure in release 1.1, so the 60 ps limit at TT is met before
+routing and no clock net changes after it.
 
 Each bank's write data register is clocked at least as late as the select
 registers that start its accumulate, so that the one-cycle accumulate loses
 no time to skew between the two gated branches. Its clock gate is taken
 from the tree net that places its registers about 25 ps after the latest
 select, which also covers the on-chip variation derates of the unshared
-clock paths.
+clock paths. Where the insertion limit leaves the write registers short of
+that, the select registers' gate is taken from an earlier net instead.
 
 The scan chains are stitched by location before the tree exists and are
 regrouped by clock leaf once it is built, so that neighbours on a chain
@@ -597,20 +616,18 @@ share a leaf and a shift path carries no skew between leaves. Hold is
 repaired after the tree and after global route with a margin of 6 ps on
 top of the 10 ps hold uncertainty. That margin is the largest change of the
 worst hold slack seen from global route to the routed database (4.6 ps in
-run d03, 5.6 ps through a rerouted ECO in run e01).
+run d03). Data slew is repaired at global route with a 25% margin, because
+routed scan links came out up to 23% slower than their global-route
+estimate in release 1.1.
 
 Setup and hold misses on the routed database are repaired by swapping
 cells between the L, R and SL flavors, which share one layout, so that no
-wire moves after the last detailed route. The routed ECO, which reroutes,
-is kept for slow clock or data edges. A clock leaf whose sinks see more than
-45 ps at SS (about 42 ps at TT, against the 60 ps limit) is split into two
-groups of neighbouring sinks, and each group's driver is placed at the
-centre of its sinks, inside the fence that holds most of them.
-
-A hold miss that no swap can mend, because every cell on its path is
-already RVT, gets a hold buffer at its endpoint in a last routed patch.
-Only the nets of the new cells and of the cells beside them are routed
-again, so the other wires and their parasitics stay as extracted.
+wire moves after the detailed route. A hold miss that no swap can mend,
+because every cell on its path is already RVT, gets a hold buffer at its
+endpoint in a last routed patch. Only the nets of the new cells and of the
+cells beside them are routed again, so the other wires and their
+parasitics stay as extracted. No stage removes every wire and routes the
+block again.
 
 The port budgets count from the register nearest the mean clock arrival.
 The swap stage reads the extracted parasitics before the constraints, so
@@ -645,30 +662,59 @@ M8     1.6         10.8        block power pins
 M9     1.6         10.8        block power pins
 =====  ==========  ==========  =========================================
 
-7.5 Functional ECO
-------------------
+7.5 Macro clock gating and power
+--------------------------------
 
-Release 1.1 is built as an ECO on the final database of release 1.0, so
-that the floorplan, the clock tree and every wire that the change does not
-need stay as signed off. The frozen sources of release 1.0 still build that
-database, and the change is kept as patches that are applied to a copy of
-the sources.
+Each of the 40 macro clock pins has its own integrated clock gate in the
+macro wrapper. The gate's enable is the enable that the wrapper already
+gives the macro after the test-mode hold, sampled at the edge that the
+macro uses, and its test enable is tied low. The gates are listed below.
 
-The patched RTL is synthesized with the flow's own settings. Because every
-module is mapped on its own, only the changed module is mapped again, and
-its register names match those of release 1.0. A register input whose
-fan-in cone differs in structure is compared by function with its release
-1.0 cone, down to registers and ports, and only the inputs whose functions
-differ are changed. For release 1.1 these are the intensity bits [23:12] of
-the two output return registers, 24 inputs in all.
+===================  =====  ==========================================  ==========
+Macro pin            Gates  Enable                                      Edge
+===================  =====  ==========================================  ==========
+bank ``rclk``        16     update, correction or clear read            K7
+bank ``wclk``        16     write of that operation                     K10
+kernel ``clk``       4      kernel read or kernel write                 K0
+raw ring ``clk``     4      raw read or raw write of its own column     E0+1, E0+2
+===================  =====  ==========================================  ==========
 
-The cone of each changed input is copied from the patched synthesis and
-connected to the existing registers at its leaves. Cells of the old cones
-that then drive nothing are removed. The new cells are placed at the
-centre of the pins that they connect, legalized with every other cell
-locked, and the fill that they cover is removed. Only the nets whose pins
-changed are routed again, by incremental global and detailed routing, and
-the other wires are kept.
+Each wrapper counts the edges at its gated clock pins and the operations of
+its ports, and an assertion requires the two counts to agree at every
+falling edge of ``clk``. A gate that opens without an access, or misses one,
+therefore stops the simulation, although a gate that stays open changes no
+output.
+
+The macro Liberty charges 1.345 pJ on every rising and every falling edge of
+a macro clock pin, whatever the enables do, which is 3.31 mW a pin at
+1.2288 GHz. Release 1.1 ran every macro clock free and drew 228.35 mW in the
+sign-off workload (every return a seed, 8 lanes, typical corner), of which
+195.76 mW were macro power. That figure holds the fixed per-macro power of
+section 7.4 (60 mW in all) once, so 135.76 mW came from the Liberty, and
+132.22 mW of it from the 40 clock pins.
+
+The expected saving follows from the busy cycles of each port in the
+workload window, measured by ``make gate-activity`` on the RTL bench
+(run w01) and listed below. Busy cycles are given per 32-cycle pixel slot.
+
+=================  =====  ===========  ===============  ===============
+Port               Pins   Busy of 32   Clock, 1.1 (mW)  Clock, 1.2 (mW)
+=================  =====  ===========  ===============  ===============
+bank read          16     13.0         52.89            21.47
+bank write         16     13.0         52.89            21.47
+kernel             4      28.0         13.22            11.56
+raw ring           4      0.5          13.22            0.21
+Total              40                  132.22           54.71
+=================  =====  ===========  ===============  ===============
+
+The expected total is 228.35 - 132.22 + 54.71 = 150.8 mW, of which 118.3 mW
+is macro power with the fixed 60 mW and 58.3 mW without it. The 40 gates add
+under 1 mW. The sign-off goal is at most 170 mW, which leaves about 19 mW
+for the gates, the changed clock tree and errors in the busy counts.
+
+All macro power figures are estimates. The fakeram Liberty is a model with
+one energy per clock edge, so gating saves more in this model than it would
+with an SRAM whose energy depends on its enables.
 
 8 Bus plan
 ==========

@@ -308,35 +308,11 @@ $root setOrient $orient
 puts [format "Root %s at (%.2f, %.2f) um" [$root getName] [microns $x] [microns $y]]
 
 # ------------------------------------------------------------------
-# Macro clock pins on the register tree
+# Tree queries
 # ------------------------------------------------------------------
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Nets of the clk tree that no clock gate follows
-set ungated {}
-set pending [list $trunk]
-while {[llength $pending]} {
-    set net     [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {$net ne $trunk} {
-        lappend ungated $net
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {![string match BUFx* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-            lappend pending $output
-        }
-    }
-}
 
 proc arrival {iterm} {
     set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -390,190 +366,49 @@ proc flop_arrival {prefix} {
     return [flop_arrival $parent]
 }
 
-set candidates {}
-foreach net $ungated {
-    set driver [$net getFirstOutput]
-    set value  [net_arrival $net]
-    if {$driver eq "NULL" || $value eq ""} {
-        continue
-    }
-    lappend candidates [list $net $value {*}[centre_of $driver]]
-}
-
-# Write clocks are hung where the tree reaches the flops of their own unit.
-# Read clocks are hung one buffer earlier, which leaves the macros' 50 ps
-# hold to the address and enable paths.
-set early 25.0
-
-proc macro_target {iterm} {
-    global early
-    set name   [string map {\\ ""} [[$iterm getInst] getName]]
-    set target [flop_arrival [string range $name 0 [string first ".u_ram" $name]]]
-    if {[[$iterm getMTerm] getName] eq "rclk"} {
-        set target [expr {$target - $early}]
-    }
-    return $target
-}
-
-# The tree net nearest in arrival to the target, within reach of the pin.
-# Each micron of input wire is taken to add about 0.3 ps. The kernel
-# macros in the north-west corner can lie more than 60 um from every
-# ungated net, so the reach grows in steps until a net is found.
-proc best_net {iterm target delay} {
-    global candidates dbu
-    lassign [centre_of $iterm] pin_x pin_y
-    foreach reach {60 90 120} {
-        set best {}
-        foreach candidate $candidates {
-            lassign $candidate net value x y
-            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-            if {$distance > $reach} {
-                continue
-            }
-            set cost [expr {abs($value + $delay + 0.3 * $distance - $target) + 0.2 * $distance}]
-            if {$best eq "" || $cost < [lindex $best 0]} {
-                set best [list $cost $net]
-            }
-        }
-        if {$best ne ""} {
-            return [lindex $best 1]
-        }
-    }
-    error "no clock net within 120 um of [[$iterm getInst] getName]"
-}
-
-# Each gate goes into the channel that the macro pins face, 2 um from the
-# macro at the height of its pin. A macro clock pin loads 25 fF, on which
-# the x5 gate gives about 38 ps of slew at the typical corner.
-set macro_gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
-foreach entry $macro_gates {
-    lassign $entry gate iterm
-    set macro  [$iterm getInst]
-    set box    [$macro getBBox]
-    set offset [expr {2 * $dbu}]
-    $gate swapMaster $macro_gate_master
-    set x      [expr {[$macro getOrient] eq "MY" ? [$box xMax] + $offset : [$box xMin] - $offset - [$macro_gate_master getWidth]}]
-    $gate setLocation $x [lindex [centre_of $iterm] 1]
-    $gate setPlacementStatus PLACED
-    [$gate findITerm CLK] connect [best_net $iterm [macro_target $iterm] 35.0]
-}
-global_connect
-
-# A second pass uses the delay that each gate has now.
-estimate_parasitics -placement
-foreach entry $macro_gates {
-    lassign $entry gate iterm
-    set input [$gate findITerm CLK]
-    set delay [expr {[arrival $iterm] - [net_arrival [$input getNet]]}]
-    set net   [best_net $iterm [macro_target $iterm] $delay]
-    if {$net ne [$input getNet]} {
-        $input disconnect
-        $input connect $net
-    }
-}
-global_connect
-
-# ------------------------------------------------------------------
-# Write register clocks
-# ------------------------------------------------------------------
-
-# The tree builder balances gated branches coarsely. In run d02 a copy of a
-# bank's write gate clocked its part of the write data register 45 ps ahead
-# of the select registers that start the one-cycle accumulate, although the
-# bank's means differed by under 10 ps. Each copy of each write gate is
-# therefore moved to the tree net that brings its own registers to 25 ps
-# after the latest select, which also covers the 5% derates on the parts of
-# the two clock paths that are not shared. The write register then has most of a cycle to
-# the macro, whose write clock is hung on the tree afterwards as before.
-estimate_parasitics -placement
-
-# Clock pins of the registers behind a clock net, through its buffers
-proc registers_below {net} {
-    set pins    {}
-    set pending [list $net]
+# Nets of the clk tree that no clock gate follows, with their arrival and
+# driver location
+proc tree_candidates {} {
+    global block
+    set trunk   [[$block findBTerm clk] getNet]
+    set ungated {}
+    set pending [list $trunk]
     while {[llength $pending]} {
         set net     [lindex $pending 0]
         set pending [lrange $pending 1 end]
+        if {$net ne $trunk} {
+            lappend ungated $net
+        }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[string match BUFx* [[$inst getMaster] getName]]} {
-                lappend pending [[$inst findITerm Y] getNet]
-            } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
-                lappend pins $iterm
+            if {![string match BUFx* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend pending $output
             }
         }
     }
-    return $pins
-}
-
-proc arrivals_of {pins pattern} {
-    set values {}
-    foreach iterm $pins {
-        if {[string match $pattern [string map {\\ ""} [[$iterm getInst] getName]]]} {
-            set value [arrival $iterm]
-            if {$value ne ""} {
-                lappend values $value
-            }
-        }
-    }
-    return $values
-}
-
-for {set bank 0} {$bank < 16} {incr bank} {
-    # Brackets are escaped, since the names are matched as patterns.
-    set prefix "u_banks.g_bank\\\[$bank\\\].u_bank"
-    set selects {}
-    set gates   {}
-    foreach inst [$block getInsts] {
-        set name [string map {\\ ""} [$inst getName]]
-        if {[string match "$prefix.u_accumulate_gate.u_icg*" $name]} {
-            lappend selects {*}[arrivals_of [registers_below [[$inst findITerm GCLK] getNet]] "$prefix.select_q*"]
-        } elseif {[string match "$prefix.u_write_gate.u_icg*" $name]} {
-            lappend gates $inst
-        }
-    }
-    if {[llength $selects] == 0 || [llength $gates] == 0} {
-        error "bank $bank: no select registers or no write gate found"
-    }
-    set latest [tcl::mathfunc::max {*}$selects]
-    foreach gate $gates {
-        set writes [arrivals_of [registers_below [[$gate findITerm GCLK] getNet]] "$prefix.write_data_q*"]
-        if {[llength $writes] == 0} {
+    set candidates {}
+    foreach net $ungated {
+        set driver [$net getFirstOutput]
+        set value  [net_arrival $net]
+        if {$driver eq "NULL" || $value eq ""} {
             continue
         }
-        set mean   [expr {[tcl::mathop::+ {*}$writes] / [llength $writes]}]
-        set shift  [expr {$latest + 25.0 - $mean}]
-
-        # The move stops 10 ps short of the 350 ps insertion limit, which
-        # bank 6's write registers passed by 2 ps in run c05.
-        set room [expr {340.0 - [tcl::mathfunc::max {*}$writes]}]
-        if {$shift > $room} {
-            set shift $room
-        }
-        set clock  [$gate findITerm CLK]
-        set net    [best_net $clock [expr {[arrival $clock] + $shift}] 0.0]
-        if {$net ne [$clock getNet]} {
-            $clock disconnect
-            $clock connect $net
-        }
-        puts [format "%s: %d write registers at %+.1f ps against the latest select, moved by %+.1f ps" \
-            [$gate getName] [llength $writes] [expr {$mean - $latest}] $shift]
+        lappend candidates [list $net $value {*}[centre_of $driver]]
     }
+    return $candidates
 }
-global_connect
 
 # ------------------------------------------------------------------
-# Clock buffers over macros
+# Clock buffers outside the fences
 # ------------------------------------------------------------------
 
-# A buffer that the builder leaves over a macro or between fences would be
-# legalized outside every fence. In run s02 one such leaf buffer ended
-# 50 um from its 13 bank registers, and their clock pins saw 65 ps of slew.
-# Each such buffer is moved into the fence that holds most of its sinks, at
-# the point of that fence nearest to their centre.
 proc region_at {x y} {
     global block
     foreach region [$block getRegions] {
@@ -583,80 +418,6 @@ proc region_at {x y} {
         }
     }
     return NULL
-}
-
-set pulled 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$inst getGroup] ne "NULL" || [$master getType] ne "CORE" || ![string match BUF* [$master getName]]} {
-        continue
-    }
-    set output [$inst getFirstOutput]
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    if {[region_at $x $y] ne "NULL"} {
-        continue
-    }
-    set votes [dict create]
-    foreach iterm [[$output getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [centre_of $iterm] sink_x sink_y
-            set region [region_at $sink_x $sink_y]
-            if {$region ne "NULL"} {
-                dict lappend votes $region [list $sink_x $sink_y]
-            }
-        }
-    }
-    if {[dict size $votes] == 0} {
-        continue
-    }
-    set best ""
-    dict for {region points} $votes {
-        if {$best eq "" || [llength $points] > [llength [dict get $votes $best]]} {
-            set best $region
-        }
-    }
-    set points [dict get $votes $best]
-    set box    [lindex [$best getBoundaries] 0]
-    set mean_x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
-    set mean_y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
-    set new_x  [expr {min(max($mean_x, [$box xMin]), [$box xMax] - [$master getWidth])}]
-    set new_y  [expr {min(max($mean_y, [$box yMin]), [$box yMax] - [$master getHeight])}]
-    $inst setLocation $new_x $new_y
-    incr pulled
-}
-puts "Clock buffers moved into the fence of their sinks: $pulled"
-
-# ------------------------------------------------------------------
-# Slow clock leaves
-# ------------------------------------------------------------------
-
-# Sign-off holds clock pins to 60 ps at the typical corner, which reads
-# about 7% higher at the slow one. Release 1.1 split its slow leaves after
-# routing. On its tree stage the estimate already showed them: the ten nets
-# over 45 ps after routing read 47 to 74 ps here, and no routed net was
-# more than 10 ps slower than its estimate. Each net whose sinks see more
-# than 40 ps at the slow corner is therefore split here, in two groups of
-# nearby sinks, and the second group gets a copy of the driver with the
-# same inputs at the centre of its sinks. A split net is checked again in
-# the next round.
-proc slow_clock_drivers {} {
-    set drivers [dict create]
-    foreach pin [get_pins -hierarchical */CLK] {
-        if {[get_property $pin slew_max_rise] <= 40.0 && [get_property $pin slew_max_fall] <= 40.0} {
-            continue
-        }
-        set net    [get_nets -of_objects $pin]
-        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-        if {$driver eq ""} {
-            continue
-        }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-        dict set drivers [$inst getName] $inst
-    }
-    return $drivers
 }
 
 # Two groups by alternating assignment and centres, starting from the two
@@ -738,6 +499,158 @@ proc leaf_net {net} {
     return 1
 }
 
+# A leaf buffer that the builder leaves over a macro or between fences would
+# be legalized outside every fence. In run s02 one such leaf buffer ended
+# 50 um from its 13 bank registers, and their clock pins saw 65 ps of slew.
+# Each such buffer is moved to the centre of its sinks, inside the fence
+# that holds most of them, or outside every fence when most lie outside.
+# Sinks outside the fences vote too: counting only fenced ones pulled lane
+# leaves into a bank strip 70 um from most of their registers (run c10).
+# Buffers that drive further buffers or gates stay where the builder put
+# them, since moving one such buffer into a corner fence added 100 ps to
+# its whole subtree in the same run.
+set pulled 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getGroup] ne "NULL" || [$master getType] ne "CORE" || ![string match BUF* [$master getName]]} {
+        continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {[region_at $x $y] ne "NULL" || ![leaf_net [$output getNet]]} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [list {*}[centre_of $iterm] $iterm]
+        }
+    }
+    if {[llength $sinks] == 0} {
+        continue
+    }
+    place_driver $inst $sinks
+    incr pulled
+}
+puts "Leaf clock buffers moved to the centre of their sinks: $pulled"
+
+# ------------------------------------------------------------------
+# Macro clock gates on the tree
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+set candidates [tree_candidates]
+
+# Write clocks are hung where the tree reaches the flops of their own unit.
+# Read clocks are hung one buffer earlier, which leaves the macros' 50 ps
+# hold to the address and enable paths.
+set early 25.0
+
+proc macro_target {iterm} {
+    global early
+    set name   [string map {\\ ""} [[$iterm getInst] getName]]
+    set target [flop_arrival [string range $name 0 [string first ".u_ram" $name]]]
+    if {[[$iterm getMTerm] getName] eq "rclk"} {
+        set target [expr {$target - $early}]
+    }
+
+    # Gated kernel column flops sit late, and a kernel macro matched to them
+    # reached 347 ps in run c13, so every macro target stays 30 ps inside
+    # the 350 ps insertion limit.
+    return [expr {min($target, 320.0)}]
+}
+
+# The tree net nearest in arrival to the target, within reach of the pin.
+# Each micron of input wire is taken to add about 0.3 ps. The kernel
+# macros in the north-west corner can lie more than 60 um from every
+# ungated net, so the reach grows in steps until a net is found.
+proc best_net {iterm target delay} {
+    global candidates dbu
+    lassign [centre_of $iterm] pin_x pin_y
+    foreach reach {60 90 120} {
+        set best {}
+        foreach candidate $candidates {
+            lassign $candidate net value x y
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            if {$distance > $reach} {
+                continue
+            }
+            set cost [expr {abs($value + $delay + 0.3 * $distance - $target) + 0.2 * $distance}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $net]
+            }
+        }
+        if {$best ne ""} {
+            return [lindex $best 1]
+        }
+    }
+    error "no clock net within 120 um of [[$iterm getInst] getName]"
+}
+
+# Each gate goes into the channel that the macro pins face, 2 um from the
+# macro at the height of its pin. A macro clock pin loads 25 fF, on which
+# the x5 gate gives about 38 ps of slew at the typical corner.
+set macro_gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
+foreach entry $macro_gates {
+    lassign $entry gate iterm
+    set macro  [$iterm getInst]
+    set box    [$macro getBBox]
+    set offset [expr {2 * $dbu}]
+    $gate swapMaster $macro_gate_master
+    set x      [expr {[$macro getOrient] eq "MY" ? [$box xMax] + $offset : [$box xMin] - $offset - [$macro_gate_master getWidth]}]
+    $gate setLocation $x [lindex [centre_of $iterm] 1]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect [best_net $iterm [macro_target $iterm] 35.0]
+}
+global_connect
+
+# A second pass uses the delay that each gate has now.
+estimate_parasitics -placement
+foreach entry $macro_gates {
+    lassign $entry gate iterm
+    set input [$gate findITerm CLK]
+    set delay [expr {[arrival $iterm] - [net_arrival [$input getNet]]}]
+    set net   [best_net $iterm [macro_target $iterm] $delay]
+    if {$net ne [$input getNet]} {
+        $input disconnect
+        $input connect $net
+    }
+}
+global_connect
+
+# ------------------------------------------------------------------
+# Slow clock leaves
+# ------------------------------------------------------------------
+
+# Sign-off holds clock pins to 60 ps at the typical corner, which reads
+# about 7% higher at the slow one. Release 1.1 split its slow leaves after
+# routing. On its tree stage the estimate already showed them: the ten nets
+# over 45 ps after routing read 47 to 74 ps here, and no routed net was
+# more than 10 ps slower than its estimate. Each net whose sinks see more
+# than 40 ps at the slow corner is therefore split here, in two groups of
+# nearby sinks, and the second group gets a copy of the driver with the
+# same inputs at the centre of its sinks. A split net is checked again in
+# the next round.
+proc slow_clock_drivers {} {
+    set drivers [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin slew_max_rise] <= 40.0 && [get_property $pin slew_max_fall] <= 40.0} {
+            continue
+        }
+        set net    [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        dict set drivers [$inst getName] $inst
+    }
+    return $drivers
+}
+
 for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
     set slow_drivers [slow_clock_drivers]
@@ -785,6 +698,129 @@ for {set round 1} {$round <= 3} {incr round} {
     global_connect
     puts "Round $round: clock nets split: $split"
 }
+
+# ------------------------------------------------------------------
+# Write register clocks
+# ------------------------------------------------------------------
+
+# The tree builder balances gated branches coarsely. In run d02 a copy of a
+# bank's write gate clocked its part of the write data register 45 ps ahead
+# of the select registers that start the one-cycle accumulate, although the
+# bank's means differed by under 10 ps. Each copy of each write gate is
+# therefore moved to the tree net that brings its own registers to 25 ps
+# after the latest select, which also covers the 5% derates on the parts of
+# the two clock paths that are not shared. The write register then has most of a cycle to
+# the macro, whose write clock is hung on the tree afterwards as before.
+estimate_parasitics -placement
+
+# The splits above changed the arrivals, so the tree nets are read again.
+estimate_parasitics -placement
+set candidates [tree_candidates]
+
+# Clock pins of the registers behind a clock net, through its buffers
+proc registers_below {net} {
+    set pins    {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net     [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUFx* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+proc arrivals_of {pins pattern} {
+    set values {}
+    foreach iterm $pins {
+        if {[string match $pattern [string map {\\ ""} [[$iterm getInst] getName]]]} {
+            set value [arrival $iterm]
+            if {$value ne ""} {
+                lappend values $value
+            }
+        }
+    }
+    return $values
+}
+
+for {set bank 0} {$bank < 16} {incr bank} {
+    # Brackets are escaped, since the names are matched as patterns.
+    set prefix "u_banks.g_bank\\\[$bank\\\].u_bank"
+    set selects    {}
+    set gates      {}
+    set accumulate {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {[string match "$prefix.u_accumulate_gate.u_icg*" $name]} {
+            lappend selects {*}[arrivals_of [registers_below [[$inst findITerm GCLK] getNet]] "$prefix.select_q*"]
+            lappend accumulate $inst
+        } elseif {[string match "$prefix.u_write_gate.u_icg*" $name]} {
+            lappend gates $inst
+        }
+    }
+    if {[llength $selects] == 0 || [llength $gates] == 0} {
+        error "bank $bank: no select registers or no write gate found"
+    }
+    set latest [tcl::mathfunc::max {*}$selects]
+    foreach gate $gates {
+        set writes [arrivals_of [registers_below [[$gate findITerm GCLK] getNet]] "$prefix.write_data_q*"]
+        if {[llength $writes] == 0} {
+            continue
+        }
+        set mean   [expr {[tcl::mathop::+ {*}$writes] / [llength $writes]}]
+        set shift  [expr {$latest + 25.0 - $mean}]
+
+        # The move stops 10 ps short of the 350 ps insertion limit, which
+        # bank 6's write registers passed by 2 ps in run c05.
+        set room [expr {340.0 - [tcl::mathfunc::max {*}$writes]}]
+        if {$shift > $room} {
+            set shift $room
+        }
+        set clock  [$gate findITerm CLK]
+        set net    [best_net $clock [expr {[arrival $clock] + $shift}] 0.0]
+        if {$net ne [$clock getNet]} {
+            $clock disconnect
+            $clock connect $net
+        }
+        puts [format "%s: %d write registers at %+.1f ps against the latest select, moved by %+.1f ps" \
+            [$gate getName] [llength $writes] [expr {$mean - $latest}] $shift]
+    }
+
+    # What the tree's nets and the insertion limit leave short is taken
+    # from the other side: the select registers' gates move to an earlier
+    # tree net. In run c15 bank 5's write registers stayed level with its
+    # selects, because no net near the write gates arrived late enough.
+    estimate_parasitics -placement
+    set short 0.0
+    foreach gate $gates {
+        set writes [arrivals_of [registers_below [[$gate findITerm GCLK] getNet]] "$prefix.write_data_q*"]
+        if {[llength $writes] > 0} {
+            set mean  [expr {[tcl::mathop::+ {*}$writes] / [llength $writes]}]
+            set short [expr {max($short, $latest + 25.0 - $mean)}]
+        }
+    }
+    if {$short > 5.0} {
+        foreach gate $accumulate {
+            set clock [$gate findITerm CLK]
+            set net   [best_net $clock [expr {[arrival $clock] - $short}] 0.0]
+            if {$net ne [$clock getNet]} {
+                $clock disconnect
+                $clock connect $net
+            }
+            puts [format "%s: select registers moved by %+.1f ps" [$gate getName] [expr {-$short}]]
+        }
+    }
+}
+global_connect
 
 # ------------------------------------------------------------------
 # Scan order by leaf

@@ -67,6 +67,9 @@ for {set stage 0} {$stage < 2} {incr stage} {
     set net [[$buffer findITerm A] getNet]
 }
 
+# A raw ring macro's clock gate loses its enable.
+[[find_inst u_raw.g_macro[1].u_ram.u_clock_gate.u_icg] findITerm ENA] disconnect
+
 # ------------------------------------------------------------------
 # Pins and outline
 # ------------------------------------------------------------------

@@ -370,6 +370,62 @@ close $handle
 puts "Insertion report: $report"
 
 # ------------------------------------------------------------------
+# Macro clock gate enables
+# ------------------------------------------------------------------
+
+# Each macro clock pin is driven by its own clock gate. An enable with less
+# than 100 ps of setup slack at the slow corner is to be registered in the
+# macro's channel, and an enable that is not timed at all fails too.
+set gate_report [expr {[info exists ::env(GATE_REPORT)] ? $::env(GATE_REPORT) : "$::env(BUILD)/gate_enables.rpt"}]
+set handle [open $gate_report w]
+puts $handle [format "%-58s %-40s %10s" "Macro clock pin" "Gate" "Setup ps"]
+set gated   0
+set worst   ""
+set missing {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+            continue
+        }
+        set net  [$iterm getNet]
+        set gate ""
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+                    set gate [$other getInst]
+                }
+            }
+        }
+        if {$gate eq ""} {
+            lappend missing "[pin_name $iterm] (no gate)"
+            continue
+        }
+        set pin   [get_pins -quiet "[$gate getName]/ENA"]
+        set slack [expr {$pin eq "" ? "" : [get_property $pin slack_max]}]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} {
+            lappend missing "[plain_name $gate]/ENA (not timed)"
+            continue
+        }
+        incr gated
+        puts $handle [format "%-58s %-40s %10.1f" [pin_name $iterm] [plain_name $gate] $slack]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack [plain_name $gate]]
+        }
+    }
+}
+close $handle
+if {$worst eq ""} {
+    verdict gate_enables 0 "no timed macro clock gate; missing: [join $missing {, }]"
+} else {
+    verdict gate_enables [expr {$gated == 40 && [llength $missing] == 0 && [lindex $worst 0] >= 100.0}] \
+        [format "%d of 40 macro clock gates timed, worst enable setup slack %.1f ps at %s, limit 100 ps%s" \
+            $gated {*}$worst [expr {[llength $missing] ? "; missing: [join $missing {, }]" : ""}]]
+}
+
+# ------------------------------------------------------------------
 # Threshold voltage mix
 # ------------------------------------------------------------------
 

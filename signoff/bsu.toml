@@ -133,6 +133,17 @@ to     = ["u_ctrl.u_registers.cnt_early_q", "u_ctrl.u_registers.cnt_long_q", "u_
 reason = "the snapshot register is held from capture until the request falls, and the counter registers' clock gate opens only on the synchronized snapshot acknowledge (Specification, section 6.2 Handshakes)"
 
 # ------------------------------------------------------------------
+# Extra bench
+# ------------------------------------------------------------------
+
+# A long column and two short ones on one raw ring macro, and a short
+# column after a core reset alone, each leaving the stale rows zero
+[[extra_bench]]
+top      = "bsu_ring_tag_tb"
+files    = ["model/bsu_model_pkg.sv", "tb/bsu_tb_pkg.sv", "tb/bsu_ring_tag_tb.sv"]
+plusargs = ["+seed=1"]
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 
