@@ -247,8 +247,8 @@ which the event takes effect.
 Edge           Event
 =============  ==================================================
 E0             input registers sample the pixel
-E0+1           raw ring macro (c mod 4) reads row r (column c - 4)
-E0+2           raw ring macro (c mod 4) writes row r (column c)
+E0+2           raw ring macro (c mod 4) reads row r (column c - 4)
+E0+3           raw ring macro (c mod 4) writes row r (column c)
 E0+1 to E0+3   seed detector: bins, estimate
 E0+4+i         kernel read i samples its address (i = 0 to T - 1)
 E0+14+i        bank write of the updates from kernel read i
@@ -348,6 +348,14 @@ keeps, in registers, the number of rows accepted into its column, the
 column's settings, and whether the column started after the last core reset.
 When column c starts, these move to the retiring copy used for column c - 4,
 and the slot is set up for column c.
+
+The read and write strobes of the macros, and the column that selects the
+macro, are registered beside the macros one cycle after the pixel is
+accepted. Release 1.1 took them straight from the input registers and
+accessed the macros at E0+1 and E0+2. In release 1.2 that path ends at the
+macro clock gates, and with about 150 um of wire it had under 100 ps of
+setup slack (run c17), so the accesses moved to E0+2 and E0+3. The raw word
+still reaches the correction stage at E0+16, and no port sees the change.
 
 5 Clocks, resets and modes
 ==========================
@@ -676,7 +684,7 @@ Macro pin            Gates  Enable                                      Edge
 bank ``rclk``        16     update, correction or clear read            K7
 bank ``wclk``        16     write of that operation                     K10
 kernel ``clk``       4      kernel read or kernel write                 K0
-raw ring ``clk``     4      raw read or raw write of its own column     E0+1, E0+2
+raw ring ``clk``     4      raw read or raw write of its own column     E0+2, E0+3
 ===================  =====  ==========================================  ==========
 
 Each wrapper counts the edges at its gated clock pins and the operations of

@@ -40,15 +40,27 @@ module bsu_raw_ring (
     // Stage strobes
     // ------------------------------------------------------------------
 
-    logic write_cycle_q;
-    logic station_load;
+    // The macro strobes and the column are registered here, beside the
+    // macros, because pixel acceptance is decided at the input registers
+    // about 150 um away and left the macro clock gates under 100 ps of
+    // setup slack.
+    logic       read_cycle_q;
+    logic       write_cycle_q;
+    logic [1:0] macro_column_q;
+    logic       station_load;
 
     always_ff @(posedge clk) begin
         if (reset) begin
+            read_cycle_q  <= 1'b0;
             write_cycle_q <= 1'b0;
         end else begin
-            write_cycle_q <= pixel_accepted;
+            read_cycle_q  <= pixel_accepted;
+            write_cycle_q <= read_cycle_q;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        macro_column_q <= column[1:0];
     end
 
     bsu_pulse_delay #(
@@ -82,20 +94,20 @@ module bsu_raw_ring (
     // Macros
     // ------------------------------------------------------------------
 
-    // Macro c mod 4 reads row r of column c - 4 at E0+1 and writes row r of
-    // column c at E0+2, so both accesses use the same address.
+    // Macro c mod 4 reads row r of column c - 4 at E0+2 and writes row r of
+    // column c at E0+3, so both accesses use the same address.
     logic [127:0] read_data [4];
 
     for (genvar m = 0; m < 4; m++) begin : g_macro
 
         logic selected;
 
-        assign selected = (column[1:0] == 2'(m));
+        assign selected = (macro_column_q == 2'(m));
 
         bsu_raw_ram u_ram (
             .clk          (clk),
             .hold         (hold),
-            .enable       (selected & (pixel_accepted | write_cycle_q)),
+            .enable       (selected & (read_cycle_q | write_cycle_q)),
             .write_enable (write_cycle_q),
             .address      (row),
             .write_data   ({48'd0, write_data_q}),
@@ -105,7 +117,7 @@ module bsu_raw_ring (
     end
 
     // ------------------------------------------------------------------
-    // Read stations, E0+2 and E0+16
+    // Read stations, E0+3 and E0+16
     // ------------------------------------------------------------------
 
     logic        read1_clk;
