@@ -10,7 +10,7 @@ THREADS ?= 8
 FLOW     = $(MAKE) --no-print-directory -C flow THREADS=$(THREADS)
 CONFIG   = signoff/bsu.toml
 
-.PHONY: all test bench lanes latency gate-activity synth place image check early ci signoff release-signoff own-checks clean
+.PHONY: all test bench lanes latency gate-activity gate-hold gate-hold-bad synth place image check early ci signoff release-signoff own-checks clean
 
 all: place image
 
@@ -41,6 +41,19 @@ synth place image check early:
 # locked bench, with the clock power that they draw
 gate-activity:
 	tclsh scripts/gate_activity.tcl -build build/gate_activity -out build/gate_activity/table.txt
+
+# Every macro clock gate stays shut in reset and in scan shift, and a copy
+# with the bank write gates tied open must fail
+gate-hold:
+	mkdir -p build
+	tclsh scripts/gate_hold.tcl -build build/gate_hold | tee build/gate_hold.log
+
+gate-hold-bad:
+	mkdir -p build
+	! tclsh scripts/gate_hold.tcl -build build/gate_hold_bad -patch tests/cases/clock_gate_open.patch \
+		> build/gate_hold_bad.log
+	grep '^FAIL reset, ring in reset: [0-9]* edges .*bank0\.wclk' build/gate_hold_bad.log
+	grep '^FAIL shift, core running: ' build/gate_hold_bad.log
 
 # ------------------------------------------------------------------
 # Own targets and bus plan of the routed design
@@ -165,7 +178,7 @@ four-state-netlist-bad:
 ci:
 	$(FLOW) ci ci-bad check check-bad early
 
-test: bench four-state four-state-bad ci
+test: bench four-state four-state-bad gate-hold gate-hold-bad ci
 
 # ------------------------------------------------------------------
 # Sign-off
@@ -186,7 +199,7 @@ release-signoff:
 		checks=$$?; \
 		test $$verdict -eq 0 -a $$checks -eq 0
 
-own-checks: check targets targets-bad bus-plan bus-plan-bad scan-shift scan-shift-bad four-state four-state-bad four-state-netlist four-state-netlist-bad latency
+own-checks: gate-hold gate-hold-bad check targets targets-bad bus-plan bus-plan-bad scan-shift scan-shift-bad four-state four-state-bad four-state-netlist four-state-netlist-bad latency
 
 clean:
 	$(FLOW) clean
