@@ -159,6 +159,6 @@ R7    Contributions 6 and 3 share class 0, so the weaker     minor     Section 3
 ====  =====================================================  ========  ==========================================================  ===================================
 
 Sign-off simulates its mutants without assertions, so the edge count of R4
-cannot catch a mutant. The bank write enable stuck at 1 (mutant 108, a
+cannot catch a mutant. The bank write enable stuck at 1 (mutant 107, 108 before, a
 survivor since release 1.0) is therefore also planted as a fault, and the
 edge count stops the workload run on it.

@@ -45,7 +45,10 @@ A return that the BSU marks as bloom leaves with F2 = 1 and its intensity
 field I at zero. This is new in release 1.1; in release 1.0 a marked return
 kept its residue I - P_V (section 3.4 of the specification). The other
 fields, the unmarked returns and the pixel timing are the same in both
-releases.
+releases. Release 1.2 gates the macro clocks inside the block and moves the
+raw ring's macro accesses one cycle later (sections 4.6 and 7.5 of the
+specification). Nothing that is seen at the ports or in the registers
+changes.
 
 1.1 Pixel timing
 ----------------

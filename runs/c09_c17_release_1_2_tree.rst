@@ -35,7 +35,7 @@ c14    c11 with the same buffer move                   336.8      347.3      105
 c15    c13, split before the write gates are moved,    333.6      345.2      51.9 (55)   1,375   -16.06    +3.46
        macro targets at most 320 ps
 c16    c15 with 340 ps of room for the write gates     333.6      345.2      51.9 (55)   1,375   -16.06    +3.46
-c17    c16, select gates moved earlier where the       see below
+c17    c16, select gates moved earlier where the       330.3      345.2      50.5 (54)   1,333   +1.22     +4.11
        write gates fall short
 =====  ==============================================  =========  =========  ==========  ======  ========  =======
 
@@ -104,3 +104,42 @@ distance chose the first. The room of 330 ps that c15 gave the write
 registers made no difference (c16 with 340 ps gave the same tree). From
 c17 on, the step measures the write registers again after the move, and
 moves the select registers' gate to an earlier net by what is still short.
+
+In c17 the selects of nine banks moved 5 to 31 ps earlier (bank 5 by
+31.3 ps), and the tree stage ended at +1.22 ps of setup and +4.11 ps of
+hold with 1,333 hold buffers, against 2,379 in release 1.0. The 54 pins
+over 40 ps are the 40 macro clock pins (about 46 ps) and 14 gate and
+flop pins up to 50.5 ps. The latest macro pin is kernel macro 1 at
+345.2 ps: the split gave its gate a driver of its own, 100 um from that
+driver's input net. Release 1.0 lost 16 ps of macro insertion from this
+stage to its routed database, so this pin is watched in the routed runs.
+
+5 Gate enables
+==============
+
+The setup slack at each macro clock gate's enable, on the c17 database,
+ranged from 84.7 ps (raw ring macro 2) to 497.8 ps (bank 2's read gate).
+The four raw ring gates read 84.7 to 306.1 ps and the four kernel gates
+155.8 to 267.6 ps; every bank gate had more than 386 ps. Hold slack at the
+enables was 46.8 ps or more. The raw ring enables came from pixel
+acceptance at the input registers, about 150 um away, and raw ring macro 2
+was under the 100 ps that the specification allows, so commit 1a112e8
+registers the raw ring strobes and the macro select beside the macros,
+one cycle later (specification, section 4.6).
+
+6 Global route
+==============
+
+The flow continued from c17 (commit 215fbdf, run g09). Before its repair,
+global route read -16.74 ps of setup and -2.58 ps of hold (release 1.0:
+-24.51 ps and -14.04 ps). The 25% slew margin buffered 226 nets (release
+1.0: 21 at 10%). After repair the stage ended at +5.82 ps and +6.00 ps
+with 1,496 hold buffers in all, against +5.06 ps, -1.34 ps and 2,504 in
+release 1.0. The route had no overflow.
+
+The flow of commit 215fbdf went on to the detailed route in the same build
+(run d07). It was stopped after 29 minutes, in its second pass with 7,169
+markers, because the release run s15 had started its own detailed route
+and the two routes took 44 of the machine's 47 GB. Its figures are not
+used.
+

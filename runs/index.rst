@@ -70,6 +70,18 @@ s11    c239ead (e)   8       1.1 sign-off   +10.52   0          +1.64     -     
 s12    c239ead       8       sign-off       +10.52   0          +1.64     0      0            9,687 / 22,608
 f04    c239ead       8       1.1 ECO        +10.52   0          +1.71     -      0            -
 s13    c239ead       8       1.1 sign-off   +10.52   0          +1.71     -      0            9,690 / 22,608
+w01    51f7a94       8       RTL workload   -        -          -         -      -            macro clock edges (f)
+p09    51f7a94       8       placement      +1.81    0          -10.60    -      -            21,852 (design area)
+c09    51f7a94 (g)   8       clock tree     -25.10   -119.72    +3.01     -      -            -
+c10    51f7a94 (g)   8       clock tree     -14.17   -74.08     +2.39     -      -            -
+c11    51f7a94 (g)   8       clock tree     -24.37   -321.23    +2.39     -      -            -
+c12    51f7a94 (g)   8       clock tree     +3.35    0          -98.21    -      -            -
+c13    51f7a94 (g)   8       clock tree     -11.04   -39.97     +4.53     -      -            -
+c14    51f7a94 (g)   8       clock tree     -14.23   -52.72     +3.56     -      -            -
+c15    51f7a94 (g)   8       clock tree     -16.06   -60.06     +3.46     -      -            -
+c16    51f7a94 (g)   8       clock tree     -16.06   -60.06     +3.46     -      -            -
+c17    215fbdf       8       clock tree     +1.22    0          +4.11     -      -            -
+g09    215fbdf       8       global route   +5.82    0          +6.00     0      -            -
 =====  ============  ======  =============  =======  =========  ========  =====  ===========  ===============================
 
 Each run has a record in this folder, named after the run.
@@ -91,3 +103,12 @@ removes; s10 repeated the sign-off with them named, on the same build.
 during the ECO route, on the build of s08; it was not committed. Its
 sign-off s11 failed routing and drc on corner spacing between rerouted and
 held nets (runs/f03_s13_release_1_1_make.rst).
+
+(f) Edges at the 40 gated macro clock pins in the workload window of the
+RTL bench, from ``make gate-activity``; they give the expected power of
+release 1.2 (specification, section 7.5).
+
+(g) Tree stages on the placement of p09 with changed copies of the tree
+script, each in a build folder of its own; the script of c17 is the one
+committed in 215fbdf (runs/c09_c17_release_1_2_tree.rst).
+
