@@ -53,27 +53,32 @@ module bsu_bank_ram (
     // Edge count at each port clock against the port's operations. The
     // operations are decoded again from the wrapper's inputs, so a gate
     // that opens without an access, or misses one, fails on the next
-    // falling edge. Synthesis drops these counters, which drive no port.
+    // falling edge. Unknown enables and edges before reset are not
+    // counted. Synthesis drops these counters, which drive no port.
     int unsigned read_operations = 0;
     int unsigned read_edges = 0;
     int unsigned write_operations = 0;
     int unsigned write_edges = 0;
 
     always_ff @(posedge clk) begin
-        if (read_enable && !hold) begin
+        if ((read_enable && !hold) === 1'b1) begin
             read_operations <= read_operations + 1;
         end
-        if (write_enable && !hold) begin
+        if ((write_enable && !hold) === 1'b1) begin
             write_operations <= write_operations + 1;
         end
     end
 
     always_ff @(posedge read_clk) begin
-        read_edges <= read_edges + 1;
+        if (read_clk === 1'b1) begin
+            read_edges <= read_edges + 1;
+        end
     end
 
     always_ff @(posedge write_clk) begin
-        write_edges <= write_edges + 1;
+        if (write_clk === 1'b1) begin
+            write_edges <= write_edges + 1;
+        end
     end
 
     always @(negedge clk) begin

@@ -41,18 +41,21 @@ module bsu_kernel_ram (
     // Edge count at the macro clock against the macro's operations. The
     // operations are decoded again from the wrapper's inputs, so a gate
     // that opens without an access, or misses one, fails on the next
-    // falling edge. Synthesis drops these counters, which drive no port.
+    // falling edge. Unknown enables and edges before reset are not
+    // counted. Synthesis drops these counters, which drive no port.
     int unsigned operations = 0;
     int unsigned edges = 0;
 
     always_ff @(posedge clk) begin
-        if (enable && !hold) begin
+        if ((enable && !hold) === 1'b1) begin
             operations <= operations + 1;
         end
     end
 
     always_ff @(posedge macro_clk) begin
-        edges <= edges + 1;
+        if (macro_clk === 1'b1) begin
+            edges <= edges + 1;
+        end
     end
 
     always @(negedge clk) begin
