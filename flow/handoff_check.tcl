@@ -51,8 +51,44 @@ read_spef $build/final.spef
 
 # An unclocked register, an unconstrained port or a combinational loop
 # means that the plain constraints lost something on the way.
-if {![check_setup -verbose -no_output_delay -no_clock -loops -unconstrained_endpoints]} {
-    error "bsu_$mode.sdc leaves paths unconstrained"
+if {![check_setup -verbose -no_output_delay -no_clock -loops]} {
+    error "bsu_$mode.sdc leaves registers unclocked or loops uncut"
+}
+
+# In shift mode the macro clock gates are held shut, so the D pins of the
+# registers that load straight from the bank and kernel macros have no
+# launching clock. Those pins, and only those, may stay unconstrained there.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set listing [sta::redirect_string_end]
+set unconstrained {}
+foreach line [split $listing "\n"] {
+    if {[regexp {^\s+(\S+/\S+)$} $line -> pin]} {
+        lappend unconstrained $pin
+    }
+}
+if {[regexp {There are ([0-9]+) unconstrained} $listing -> count] && $count != [llength $unconstrained]} {
+    error "check_setup reports $count unconstrained endpoints, [llength $unconstrained] read from its list"
+}
+set allowed {}
+if {$mode eq "shift"} {
+    set allowed {u_banks.g_bank?*?.u_bank.read_data_q?*/D u_kernel.g_macro?*?.column_q?*/D}
+}
+set stray {}
+foreach pin $unconstrained {
+    set known 0
+    foreach pattern $allowed {
+        if {[string match $pattern $pin]} {
+            set known 1
+        }
+    }
+    if {!$known} {
+        lappend stray $pin
+    }
+}
+puts "Unconstrained endpoints: [llength $unconstrained], behind the stopped macro clocks [expr {[llength $unconstrained] - [llength $stray]}]"
+if {[llength $stray]} {
+    error "bsu_$mode.sdc leaves [llength $stray] endpoints unconstrained, first [lindex $stray 0]"
 }
 
 # ------------------------------------------------------------------
