@@ -36,6 +36,11 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0.0} {
     puts "Patch: no hold miss, the database passes through unchanged"
     file copy -force $build/trim.odb $build/patch.odb
     file copy -force $build/routed.spef $build/patch.spef
+
+    # A copy keeps its source's date, which would leave the stage out of
+    # date for make and redo every later stage at the next make.
+    file mtime $build/patch.odb [clock seconds]
+    file mtime $build/patch.spef [clock seconds]
     exit
 }
 
