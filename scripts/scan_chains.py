@@ -18,6 +18,7 @@ CLOCK_GATE    = re.compile(r"^ICG")
 CLOCK_PORTS   = ("clk", "ring_clk")
 ENABLE_PORT   = "scan_en"
 GATE_MODEL    = "ICGx1_ASAP7_75t_R"
+MACRO         = re.compile(r"^fake(ram|regfile)_")
 
 
 def tokens(text):
@@ -412,11 +413,28 @@ def main():
     verdict(not loose, f"chained flops: {len(chained)} of {len(scan_flops)}"
             + (f", {loose[0]} and {len(loose) - 1} more off every chain" if loose else ""))
 
-    # Clock gates open in shift
+    # Clock gates open in shift, except the gates of the macro clock pins,
+    # which stay shut so that shifting never clocks a macro
     gates = [name for name, (master, _) in netlist.instances.items() if CLOCK_GATE.match(master)]
-    stray = [name for name in gates if graph.source(name, "SE") != (ENABLE_PORT, 0)]
-    verdict(not stray, f"clock gates: {len(gates)}"
+
+    def macro_gate(name):
+        loads = graph.loads.get(graph.pin_net(name, "GCLK"), [])
+        return bool(loads) and all(load != "port" and MACRO.match(graph.master(load)) for load, _ in loads)
+
+    macro_gates = [name for name in gates if macro_gate(name)]
+    stray = [name for name in gates if name not in macro_gates and graph.source(name, "SE") != (ENABLE_PORT, 0)]
+    verdict(not stray, f"clock gates: {len(gates) - len(macro_gates)}"
             + (f", {len(stray)} without {ENABLE_PORT} on SE ({stray[0]})" if stray else f", SE from {ENABLE_PORT}"))
+    def tied_low(name):
+        nets = graph.netlist.instances[name][1].get("SE", [])
+        if len(nets) == 1 and nets[0].startswith("const:"):
+            return nets[0] in ("const:0", "const:1'b0", "const:1'h0")
+        drivers = graph.drivers.get(graph.pin_net(name, "SE"), [])
+        return len(drivers) == 1 and drivers[0][0] != "port" and graph.master(drivers[0][0]).startswith("TIELO")
+
+    tied = [name for name in macro_gates if not tied_low(name)]
+    verdict(len(macro_gates) == 40 and not tied, f"macro clock gates: {len(macro_gates)} of 40"
+            + (f", {len(tied)} with SE not tied low ({tied[0]})" if tied else ", SE tied low"))
 
     # Testbench arguments
     longest = max([length for length in lengths if length > 0] + [len(scan_flops) // options.chains, 1])
