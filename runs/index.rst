@@ -82,6 +82,14 @@ c15    51f7a94 (g)   8       clock tree     -16.06   -60.06     +3.46     -     
 c16    51f7a94 (g)   8       clock tree     -16.06   -60.06     +3.46     -      -            -
 c17    215fbdf       8       clock tree     +1.22    0          +4.11     -      -            -
 g09    215fbdf       8       global route   +5.82    0          +6.00     0      -            -
+d07    215fbdf       8       detail route   -        -          -         0      -            stopped (h)
+p10    1a112e8       8       placement      -15.13   -59.08     -10.27    -      -            21,880 (design area)
+c18    1a112e8       8       clock tree     +6.04    0          +4.28     -      -            -
+g10    1a112e8       8       global route   +5.19    0          +4.22     0      -            -
+d08    1a112e8       8       detail route   -8.78    -35.80     -2.07     0      0            -
+t06    1a112e8       8       trim           +10.73   0          +0.24     0      0            -
+x03    1a112e8       8       hold patch     +10.73   0          +0.24     0      0            passed through
+s15    f1140ca (i)   8       sign-off       +10.73   0          +0.24     0      0            9,652 / 22,573
 =====  ============  ======  =============  =======  =========  ========  =====  ===========  ===============================
 
 Each run has a record in this folder, named after the run.
@@ -111,4 +119,11 @@ release 1.2 (specification, section 7.5).
 (g) Tree stages on the placement of p09 with changed copies of the tree
 script, each in a build folder of its own; the script of c17 is the one
 committed in 215fbdf (runs/c09_c17_release_1_2_tree.rst).
+
+(h) Stopped in its second pass so that the detailed route of s15 could
+have the machine's memory (runs/c09_c17_release_1_2_tree.rst).
+
+(i) Built at 1a112e8; sign-off and own checks ran at f1140ca with the
+wrapper files of 1a112e8, and the scan shift and four-state RTL checks
+again at 24370a7 on the same build (runs/s15_release_1_2.rst).
 

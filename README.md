@@ -10,9 +10,17 @@ from SystemVerilog RTL with ORFS synthesis and the project's own Tcl stages.
 Release 1.2, on main, gates each of the 40 macro clock pins by its port
 enable to recover power.
 
-![Routed release 1.2 layout, run TBD](runs/TBD_routed.png)
+![Routed release 1.2 layout, run s15](runs/s15_routed.png)
 
-TBD_VERDICT
+Release 1.2 is **signed off**: sign-off gave SIGNOFF PASS for `bsu` with
+28 checks passed, the power goal of at most 170 mW included (150.09 mW, run
+s15). Its layout was built by `make signoff SIGNOFF_ARGS=--record` from a
+clean clone of commit 1a112e8. That make stopped in the hand-off check
+before sign-off, and sign-off and the own checks ran in a second make
+after two commits that change no built file up to the views (the
+synthesized netlist is byte-identical), and two own checks again after a
+third (runs/s15_release_1_2.rst). Every own check passed. One uninterrupted
+make of one commit has not been run for release 1.2.
 
 ## Releases
 
@@ -23,7 +31,7 @@ landed branch.
 |---|---|---|---|
 | 1.0 | c008fdf (RTL, constraints, flow), 98c828e (as landed) | the block as specified, rule 3 of section 3.4 of the specification as first written | SIGNOFF PASS in run s06, and again in runs s08 (e2627ce) and s12 (c239ead), figure for figure |
 | 1.1 | c239ead (ECO files in `eco/`, built and signed off in one make) | release 1.0 with marked returns leaving at zero intensity, made as an ECO on the release 1.0 layout | SIGNOFF PASS in run s13 (`bsu_eco1`, frozen table included), in the same make as s12 |
-| 1.2 | TBD | release 1.1's function, a new implementation from RTL with gated macro clocks, registered raw ring strobes and a flow without a full reroute or post-route clock splits | TBD |
+| 1.2 | 1a112e8 (built), 24370a7 (checks as run) | release 1.1's function, a new implementation from RTL with gated macro clocks, registered raw ring strobes and a flow without a full reroute or post-route clock splits | SIGNOFF PASS in run s15, power 150.09 mW |
 
 Releases 1.0 and 1.1 build from a checkout of commit c239ead: its
 `make signoff` rebuilds release 1.0 from its frozen sources, signs it off
@@ -33,7 +41,37 @@ signs it off as `bsu_eco1`. Main holds release 1.2 under the level name
 The specification (sections 4.6, 7.3 and 7.5) and the interface
 description say what changed; nothing changes at the ports.
 
-TBD_TARGETS
+## Targets and results
+
+Each target of the requirements is listed with the figure measured on the
+release 1.2 layout (run s15) and on release 1.1 (run s13). Slack is at SS
+for setup and FF for hold, on parasitics extracted from the routed layout.
+
+| Target | Requirement | Release 1.2 (run s15) | Release 1.1 (run s13) |
+|---|---|---|---|
+| Core clock | 813.8 ps at SS | WNS +10.73 ps in func, +222.68 ps in shift | +10.52 ps, +114.30 ps |
+| Hold at FF | no violation | +0.24 ps | +1.71 ps |
+| Power (own goal) | at most 170 mW in the workload | 150.09 mW (expected 150.8 mW) | 228.35 mW |
+| Throughput | 32 cycles per pixel, every return a seed | 32 | 32 |
+| Update latency | at most 10 cycles, kernel read to bank write | 10 (8 and 16 lanes) | 10 |
+| Accumulate | one cycle from registered read data | met at SS | met at SS |
+| Cells | about 51,000, by `LANES` 8 to 16 | 54,223 at 8 lanes after synthesis, 51,104 logic cells | 54,162 and 51,062 |
+| Outline | 3:2 at 52% starting utilization | 247.86 x 165.24 um die, 51.9% at the floorplan, 56.3% routed | same die, 56.4% routed |
+| Pin sides | pixels west and east, ring north | pass | pass |
+| SLVT share | at most 35% of cells | 25.6% | 25.0% |
+| Clock insertion delay | at most 350 ps to every flop and macro pin | at most 313.9 ps to flops, 291.6 ps to the 40 gated macro pins | 334.5 ps and 305.4 ps |
+| Clock pin slew | 60 ps at TT (sign-off) | 41.4 ps, met at the tree stage | 38.1 ps after post-route splits |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | same |
+| Static IR drop | under 2.5% per rail | 1.02% VDD, 1.42% VSS at 150.09 mW | 1.86%, 1.97% at 228.35 mW |
+| Port budgets | 330 ps in, 410 ps out, 4.5 ns ring | met in both modes | met |
+| Bus plan | agrees with the routed database | all 8 buses pass | all 8 buses |
+| Scan | full scan, clock gating | 16 chains shift in simulation; 327 register gates on `scan_en`, 40 macro gates tied shut | 16 chains |
+| DRC and LVS | no class beyond a stock block's | pass | pass |
+
+The outline was set at the RTL freeze (commit 9ed702f): a die of 247.86 by
+165.24 um, which stands in the locked limits as the goal `die_area_um2`.
+Figures that rest on the macros' typical-only Liberty (all macro power,
+the IR drop, timing at the macro pins) are estimates.
 
 ## Tools
 
@@ -52,7 +90,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off checks `lock`, `design`, `bench` (with the raw ring
 bench beside the locked one), `coverage` and `mutants`, the four-state reset
-simulation and its bad input, then the flow through placement with its
+simulation and its bad input, the test that the macro clock gates stay shut
+in reset and in scan shift and its bad input, then the flow through placement with its
 constraint checks, the floorplan and scan check, each check on a damaged
 copy, and `signoff run --early` on the placed database. Other targets:
 
@@ -106,7 +145,7 @@ resets, scan and power data.
 | doc/ | specification, interface, design review, integration notes, bus plan |
 | rtl/ | the RTL, one module per file |
 | model/ | reference model |
-| tb/ | top-level, latency, scan shift and four-state testbenches (locked), the raw ring bench, the workload edge monitor |
+| tb/ | top-level, latency, scan shift and four-state testbenches (locked), the raw ring bench, the gate hold bench, the workload edge monitor |
 | sim/ | behavioural models of the three macros and the clock gate, for simulation |
 | tests/cases/ | kernel tables and their generator, fault patches of the clock gates, faulty constraints, plans and fault lists for the checks' bad inputs |
 | constraints/ | SDC by mode |
@@ -117,9 +156,19 @@ resets, scan and power data.
 
 ## Open items
 
-TBD_PENDING
+Nothing stands in a pending list. These known weaknesses remain:
 
-These known weaknesses remain:
+- Release 1.2 has not been built and signed off by one uninterrupted
+  `make signoff` of one commit (run s15 took two makes and a repeat of two
+  own checks, as its record says).
+- The hold margin at FF is +0.24 ps (run s15), on a lane path that the
+  swap stage left at that value. The patch stage adds buffers only below
+  zero, so the margin rests on the swap stage matching sign-off's
+  extraction, which it did to 0.01 ps here.
+- Two rules added for release 1.2 have not been seen to fail on a bad
+  input: the scan shift check's rule that the 40 macro clock gates have SE
+  tied low, and the hand-off check's list of the endpoints that may stay
+  unconstrained in shift mode.
 
 - Sign-off simulates its mutants without assertions, so the edge counts in
   the macro wrappers cannot catch a mutant. Mutant 107 (a bank write enable
