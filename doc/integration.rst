@@ -15,19 +15,17 @@ point-cloud packer across a channel on its east edge. Its function, ports and
 registers are given in the specification (Lusaka-BSU Retroreflector Bloom
 Suppressor) and the interface description (BSU Interface).
 
-The views are built by the flow from the routed database. The figures of
-this datasheet come from run s06, which passed sign-off (SIGNOFF PASS),
-unless a table names another run. They were read from its final database
-and sign-off report by ``make integration-figures``.
-
-Release 1.1 (specification, section 3.4) is an ECO on the layout of
-release 1.0. Its views, built by ``make eco-views`` into
-``build/eco1/flow``, have the same pins, pin order, outline and abstract:
-``bsu.lef`` of run f02 is byte for byte that of run s08. The worst port slacks
-of the hand-off constraints differ from release 1.0 by at most 0.32 ps
-(pixel output setup +13.82 ps against +14.14 ps), and the block's worst
-slacks are setup +10.52 ps at SS and hold +1.71 ps at FF (run s10). The
-figures below are those of release 1.0.
+The views are built by the flow from the routed database. Release 1.2
+(run s15) is a new implementation with the same pins, pin sides and
+outline as releases 1.0 and 1.1 (the pin sections of its LEF equal those
+of run s12), and with gated macro clocks
+(specification, section 7.5). Its power and static drop are given in
+section 7. The other figures of this datasheet (port timing, clock
+arrivals, scan) were read from run s06 of release 1.0 by ``make
+integration-figures``, which has not been run on release 1.2 yet. On
+release 1.2 sign-off measured the worst setup slack at +10.73 ps (SS) and
+hold at +0.24 ps (FF), +222.68 ps of setup in shift mode, a mean clock
+arrival of 255.3 ps at SS and a port register skew of 33.5 ps.
 
 1.1 Views
 ---------
@@ -361,13 +359,17 @@ the figures below and must fit in the rest of the SoC budget.
 =====  ==============  ==============  ==============
 Rail   Drop            Share used      Limit
 =====  ==============  ==============  ==============
-VDD    13.0 mV, 1.86%  75%             2.5%
-VSS    13.8 mV, 1.97%  79%             2.5%
+VDD    7.14 mV, 1.02%  41%             2.5%
+VSS    9.96 mV, 1.42%  57%             2.5%
 =====  ==============  ==============  ==============
 
-The drops of run s06 are at 0.7 V and 228.35 mW, the workload's power with
-3 mW added for each prediction bank, 2 mW for each kernel macro and 1 mW for
-each raw ring macro. Of that power, 195.76 mW is drawn by the macros.
+The drops of run s15 (release 1.2) are at 0.7 V and 150.09 mW, the
+workload's power with 3 mW added for each prediction bank, 2 mW for each
+kernel macro and 1 mW for each raw ring macro. Of that power, 118.29 mW is
+drawn by the macros, 58.29 mW of it by their Liberty models, and most of
+that is clock energy in the cycles in which a macro port is accessed.
+Release 1.0 drew 228.35 mW with free-running macro clocks, with drops of
+1.86% on VDD and 1.97% on VSS (run s06).
 
 8 Layout and estimates
 ======================
@@ -394,7 +396,7 @@ The SRAM macros have a typical Liberty view only, which serves SS and FF
 with a 10% derate. The following figures rest on it and are estimates:
 
 - every setup and hold figure of a path that starts or ends at a macro
-- the power of 228.35 mW and with it the static drops of section 7
+- the power of 150.09 mW and with it the static drops of section 7
 - the insertion delay to the macro clock pins
 
 No port path passes through a macro, so the port budgets, the insertion
