@@ -16,9 +16,11 @@ registers are given in the specification (Lusaka-BSU Retroreflector Bloom
 Suppressor) and the interface description (BSU Interface).
 
 The views are built by the flow from the routed database. Release 1.2
-(run s15) is a new implementation with the same pins, pin sides and
-outline as releases 1.0 and 1.1 (the pin sections of its LEF equal those
-of run s12), and with gated macro clocks
+(run s15) is a new implementation with the same pin names, pin sides and
+outline as releases 1.0 and 1.1, and with gated macro clocks. The pin
+script places some pins by the placed logic, so 141 of the 238 pins of its
+LEF lie elsewhere along their edge than in run s12, and the LEF of run
+s15 is the one to use
 (specification, section 7.5). Its power and static drop are given in
 section 7. The other figures of this datasheet (port timing, clock
 arrivals, scan) were read from run s06 of release 1.0 by ``make
