@@ -62,7 +62,7 @@ gate-hold-bad:
 ROUTED      = build/flow
 ROUTED_TCL  = BUILD=$(ROUTED) openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: targets targets-bad bus-plan bus-plan-bad bus-plan-doc integration-figures
+.PHONY: targets targets-bad bus-plan bus-plan-bad bus-plan-doc integration-figures handoff-check-bad
 
 # Utilization, outline, pin sides, insertion delay and SLVT share on the
 # final database, with the per-pin insertion list beside it
@@ -115,6 +115,20 @@ bus-plan-bad:
 	grep '^FAIL layers_pixel_output:.*on M8-M9, 75% needed' $(ROUTED)/bus_plan_damaged.log
 	grep '^FAIL bus_kernel_column:.*nets not routed: 1 (' $(ROUTED)/bus_plan_damaged.log
 
+# The shift-mode hand-off constraints without the core scan inputs' delays.
+# The hand-off check allows only the macro-fed pins to stay unconstrained
+# in shift, so it must fail on the 14 chain heads.
+HANDOFF_BAD = $(ROUTED)/handoff_bad
+
+handoff-check-bad:
+	mkdir -p $(HANDOFF_BAD)
+	ln -sf $(abspath $(ROUTED))/final.v $(abspath $(ROUTED))/final.spef $(abspath $(ROUTED))/liberty $(HANDOFF_BAD)/
+	sed '/^set_input_delay -clock clk .*scan_in/d' $(ROUTED)/bsu_shift.sdc > $(HANDOFF_BAD)/bsu_shift.sdc
+	test $$(diff $(ROUTED)/bsu_shift.sdc $(HANDOFF_BAD)/bsu_shift.sdc | grep -c '^<') -eq 2
+	! (BUILD=$(HANDOFF_BAD) MODE=shift VIEW_CORNER=slow openroad -no_init -no_splash -exit -threads $(THREADS) \
+		flow/handoff_check.tcl > $(HANDOFF_BAD)/handoff_check.log 2>&1)
+	grep 'bsu_shift.sdc leaves 14 endpoints unconstrained, first .*/SI$$' $(HANDOFF_BAD)/handoff_check.log
+
 # ------------------------------------------------------------------
 # Scan shift and four-state checks
 # ------------------------------------------------------------------
@@ -128,7 +142,8 @@ scan-shift:
 	mkdir -p $(OWN_CHECKS)
 	tclsh scripts/scan_shift.tcl -netlist $(SCAN_NETLIST) -build $(OWN_CHECKS)/scan | tee $(OWN_CHECKS)/scan_shift.log
 
-# A copy with chain 5 cut open must fail on that chain alone.
+# A copy with chain 5 cut open must fail on that chain alone, and one bank
+# write gate whose test enable follows scan_en on the macro gate rule.
 scan-shift-bad:
 	mkdir -p $(OWN_CHECKS)
 	! tclsh scripts/scan_shift.tcl -netlist $(SCAN_NETLIST) -faults tests/cases/scan_faults.txt \
@@ -136,6 +151,8 @@ scan-shift-bad:
 	grep '^FAIL trace chain  5 ' $(OWN_CHECKS)/scan_shift_bad.log
 	grep '^FAIL shift chain  5 .* measured *none ' $(OWN_CHECKS)/scan_shift_bad.log
 	test $$(grep -c '^PASS shift chain' $(OWN_CHECKS)/scan_shift_bad.log) -eq 15
+	grep '^FAIL macro clock gates: 40 of 40, 1 with SE not tied low (u_banks\.g_bank\[3\]\.u_bank\.u_ram\.u_write_clock_gate\.u_icg)' \
+		$(OWN_CHECKS)/scan_shift_bad.log
 
 four-state:
 	mkdir -p $(OWN_CHECKS)
@@ -199,7 +216,7 @@ release-signoff:
 		checks=$$?; \
 		test $$verdict -eq 0 -a $$checks -eq 0
 
-own-checks: gate-hold gate-hold-bad check targets targets-bad bus-plan bus-plan-bad scan-shift scan-shift-bad four-state four-state-bad four-state-netlist four-state-netlist-bad latency
+own-checks: gate-hold gate-hold-bad check targets targets-bad bus-plan bus-plan-bad handoff-check-bad scan-shift scan-shift-bad four-state four-state-bad four-state-netlist four-state-netlist-bad latency
 
 clean:
 	$(FLOW) clean

@@ -201,11 +201,18 @@ for {set round 1} {$round <= 8} {incr round} {
 # Hold
 # ------------------------------------------------------------------
 
-# Each cell on a path that misses hold tries the other flavors, and keeps
-# the one that gives its endpoint the most hold slack while setup stays
-# above the margin. The slower flavor is not always the later one: in a
-# trial on run s02, L in place of R made a buffer behind a weak flop 4 ps
+# Each cell on a path under the hold margin tries the other flavors, and
+# keeps the one that gives its endpoint the most hold slack while setup
+# stays above its floor. The slower flavor is not always the later one: in
+# a trial on run s02, L in place of R made a buffer behind a weak flop 4 ps
 # faster at the fast corner.
+#
+# Hold inside a block reads 4 to 6 ps worse in flat timing of the chip than
+# in the block alone, so the swaps aim at 5 ps rather than 0. They may not
+# take setup below the setup margin, or below what the setup rounds left.
+set hold_margin 5.0
+set setup_floor [expr {min($setup_margin, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+
 proc pin_slack {pin kind} {
     set value [get_property $pin slack_$kind]
     if {$value eq "INF" || $value eq ""} {
@@ -227,8 +234,8 @@ proc port_slack {} {
 # The port search takes seconds, so it runs only where the two reference
 # registers differ by more than 1 ps.
 proc setup_ok {} {
-    global port_offset
-    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
+    global port_offset setup_floor
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_floor} {
         return 0
     }
     if {$port_offset > 1.0} {
@@ -238,7 +245,7 @@ proc setup_ok {} {
 }
 
 for {set round 1} {$round <= 4} {incr round} {
-    set paths [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
+    set paths [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin]
     if {[llength $paths] == 0} {
         break
     }
@@ -271,12 +278,12 @@ for {set round 1} {$round <= 4} {incr round} {
             if {$best ne $start} {
                 incr kept
             }
-            if {$best_slack >= 0} {
+            if {$best_slack >= $hold_margin} {
                 break
             }
         }
     }
-    puts "Hold round $round: [llength $paths] paths under 0 ps, $kept cells changed"
+    puts [format "Hold round %d: %d paths under %.1f ps, %d cells changed" $round [llength $paths] $hold_margin $kept]
     report_slack "after hold round $round"
     if {$kept == 0} {
         break

@@ -27,33 +27,43 @@ def main():
         for line in handle:
             fields = line.split("#")[0].split()
             if fields:
-                faults.append((int(fields[0]), int(fields[1]), fields[2]))
+                faults.append(tuple(fields[:3]))
     if not faults:
         sys.exit("scan_damage: no faults listed")
 
-    for chain, position, fault in faults:
-        flops, _, problem = trace(graph, chain)
-        if problem is not None or position >= len(flops):
-            sys.exit(f"scan_damage: chain {chain} has no flop {position} to damage")
-        flop = flops[position]
+    for first, second, fault in faults:
+        if first == "gate":
+            flop = second
+        else:
+            chain, position = int(first), int(second)
+            flops, _, problem = trace(graph, chain)
+            if problem is not None or position >= len(flops):
+                sys.exit(f"scan_damage: chain {chain} has no flop {position} to damage")
+            flop = flops[position]
 
         # The instance statement, named plainly or as an escaped identifier
         name = re.escape(flop) if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", flop) else re.escape("\\" + flop) + r"\s"
         statement = re.search(r"\s" + name + r"\s*\((.*?)\);", text, re.S)
         if statement is None:
             sys.exit(f"scan_damage: instance {flop} not found in the text")
+        body = statement.group(0)
 
         # A scan input left open drives no scan data, so the rest of the chain
         # shifts a constant.
-        if fault == "open_si":
-            body = statement.group(0)
+        if fault == "open_si" and first != "gate":
             damaged = re.sub(r"\.SI\s*\([^)]*\)", ".SI()", body, count=1)
             if damaged == body:
                 sys.exit(f"scan_damage: {flop} has no SI connection")
-            text = text[:statement.start()] + damaged + text[statement.end():]
+
+        # A clock gate whose test enable follows scan_en opens in shift.
+        elif fault == "se_scan_en" and first == "gate":
+            damaged = re.sub(r"\.SE\s*\([^)]*\)", ".SE(scan_en)", body, count=1)
+            if damaged == body:
+                sys.exit(f"scan_damage: {flop} has no SE connection")
         else:
-            sys.exit(f"scan_damage: unknown fault {fault}")
-        print(f"chain {chain} flop {position} ({flop}): {fault}")
+            sys.exit(f"scan_damage: fault {fault} does not apply to {first} {second}")
+        text = text[:statement.start()] + damaged + text[statement.end():]
+        print(f"{first} {second} ({flop}): {fault}")
 
     with open(options.output, "w") as handle:
         handle.write(text)
