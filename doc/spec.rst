@@ -630,7 +630,12 @@ estimate in release 1.1.
 
 Setup and hold misses on the routed database are repaired by swapping
 cells between the L, R and SL flavors, which share one layout, so that no
-wire moves after the detailed route. A hold miss that no swap can mend,
+wire moves after the detailed route. Setup paths are swapped up to a
+margin of 10 ps. Hold paths are swapped up to a margin of 5 ps at FF, as
+far as setup stays above its own margin. The sign-off tool's notes on
+closing (ASAP7 blocks of 20,000 cells and more) give hold inside a block
+as 4 to 6 ps worse in flat timing of the chip than in the block alone, and
+that margin is left here for chip assembly. A hold miss that no swap can mend,
 because every cell on its path is already RVT, gets a hold buffer at its
 endpoint in a last routed patch. Only the nets of the new cells and of the
 cells beside them are routed again, so the other wires and their
