@@ -62,7 +62,7 @@ gate-hold-bad:
 ROUTED      = build/flow
 ROUTED_TCL  = BUILD=$(ROUTED) openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: targets targets-bad bus-plan bus-plan-bad bus-plan-doc integration-figures handoff-check-bad
+.PHONY: targets targets-bad bus-plan bus-plan-bad bus-plan-doc integration-figures handoff-check-bad routed-image
 
 # Utilization, outline, pin sides, insertion delay and SLVT share on the
 # final database, with the per-pin insertion list beside it
@@ -102,6 +102,12 @@ integration-figures:
 	BUILD=$(ROUTED) SIGNOFF_REPORT=build/signoff/bsu/report.json \
 		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/integration_figures.tcl \
 		2>&1 | grep -v -e '^\[INFO' -e '^\[WARNING' | tee $(ROUTED)/integration_figures.log
+
+# The routed layout as a small picture for a run record, in 256 colours
+routed-image:
+	BUILD=$(ROUTED) IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) \
+		-exit flow/image.tcl > $(ROUTED)/image_final.log 2>&1
+	convert $(ROUTED)/final.png -colors 256 PNG8:$(ROUTED)/final_small.png
 
 # One kernel column net loses its wire, and a faulty copy of the plan
 # states a wrong station count, wrong layers and leaves a bus out.

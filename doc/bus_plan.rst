@@ -3,7 +3,7 @@
 .. ------------------------------------------------------------------
 
 .. Written by scripts/bus_plan_doc.tcl (make bus-plan-doc) from the
-.. bus plan report of run s15. Do not edit by hand.
+.. bus plan report of run s17. Do not edit by hand.
 
 ==================
 BSU Bus Plan
@@ -14,7 +14,7 @@ BSU Bus Plan
 
 Every bus wider than 32 bits is planned in the specification (section 8),
 with its end points, its stations and its layers. The figures below are
-read from the routed database of run s15 by the bus plan report
+read from the routed database of run s17 by the bus plan report
 (``make bus-plan``). Each bus is traced in the netlist from its sources
 through its stations to its sinks. Bits and stations are given as planned
 and as found. Wire pieces shorter than 2 um are pin access and are left out
@@ -41,13 +41,13 @@ The routed figures of each bus are listed below.
 Bus                Bits               Stations        Layers  Layers used                            On plan  Length (um)  Longest net (um)  Worst slack  Result
 =================  =================  ==============  ======  =====================================  =======  ===========  ================  ===========  ======
 pixel input        82 / 82            0 / 0           M2-M4   M2 10%, M3 14%, M4 65%, M5 5%, M6 5%   89%      9193         147               36.0 ps      PASS
-raw write          80 / 80            1 / 1           M4-M6   M4 19%, M5 18%, M6 60%                 97%      14233        102               35.2 ps      PASS
+raw write          80 / 80            1 / 1           M4-M6   M4 19%, M5 18%, M6 60%                 97%      14233        102               35.4 ps      PASS
 kernel column      256 / 256          1 (K2) / 1      M5-M6   M3 7%, M4 16%, M5 22%, M6 54%          76%      28306        121               130.5 ps     PASS
 lane to bank       16 x 41 / 16 x 41  1 (K6) / 1      M5-M7   M5 70%, M6 24%                         99%      19793        105               204.5 ps     PASS
 raw read           80 / 78            2 / 2           M6-M7   M5 7%, M6 66%, M7 25%                  91%      13543        86                58.4 ps      PASS
 prediction gather  16 x 32 / 16 x 28  2 / 2           M5-M7   M5 33%, M6 58%                         95%      24632        145               52.5 ps      PASS
 kernel load        264 / 264          0, bounded / 0  M4-M6   M3 11%, M4 13%, M5 58%, M6 12%, M7 6%  82%      13270        113               101.0 ps     PASS
-pixel output       82 / 82            0 / 0           M2-M4   M3 6%, M4 83%                          93%      11512        155               51.3 ps      PASS
+pixel output       82 / 82            0 / 0           M2-M4   M3 6%, M4 83%                          93%      11512        155               39.0 ps      PASS
 =================  =================  ==============  ======  =====================================  =======  ===========  ================  ===========  ======
 
 The routed length of each bus is split by layer below, in um.

@@ -16,18 +16,13 @@ registers are given in the specification (Lusaka-BSU Retroreflector Bloom
 Suppressor) and the interface description (BSU Interface).
 
 The views are built by the flow from the routed database. Release 1.2
-(run s15) is a new implementation with the same pin names, pin sides and
-outline as releases 1.0 and 1.1, and with gated macro clocks. The pin
-script places some pins by the placed logic, so 141 of the 238 pins of its
-LEF lie elsewhere along their edge than in run s12, and the LEF of run
-s15 is the one to use
-(specification, section 7.5). Its power and static drop are given in
-section 7. The other figures of this datasheet (port timing, clock
-arrivals, scan) were read from run s06 of release 1.0 by ``make
-integration-figures``, which has not been run on release 1.2 yet. On
-release 1.2 sign-off measured the worst setup slack at +10.73 ps (SS) and
-hold at +0.24 ps (FF), +222.68 ps of setup in shift mode, a mean clock
-arrival of 255.3 ps at SS and a port register skew of 33.5 ps.
+(run s17) is a new implementation with the same pin names, pin sides and
+outline as releases 1.0 and 1.1, and with gated macro clocks
+(specification, section 7.5). The pin script places some pins by the
+placed logic, so 141 of the 238 pins of its LEF lie elsewhere along their
+edge than in release 1.0 (run s12), and the LEF of release 1.2 is the one
+to use. The figures of this datasheet were read from the final database
+and the sign-off report of run s17 by ``make integration-figures``.
 
 1.1 Views
 ---------
@@ -64,18 +59,18 @@ and the core is inset by 1.08 um on every side. The block is placed
 unrotated, so that the pixel input pins face the peak detector.
 
 The signal pins are listed below by edge, with their span along the edge in
-um from the south-west corner (run s06). Exact positions are in ``bsu.lef``
+um from the south-west corner (run s17). Exact positions are in ``bsu.lef``
 and ``final.def``.
 
 =====  =======================================================  =====  ================
 Edge   Ports                                                    Layer  Span (um)
 =====  =======================================================  =====  ================
 west   ``pix_in_*``                                             M4     y 90.92-106.48
-east   ``pix_out_*``                                            M4     y 5.10-82.09
+east   ``pix_out_*``                                            M4     y 4.33-80.56
 north  ``ring_in_*``, ``ring_out_*``                            M5     x 27.76-50.80
 north  ``ring_clk``, ``ring_rst_n``, ``rst_n``                  M5     x 77.10-77.48
 north  ``clk``                                                  M5     x 113.05
-south  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``    M5     x 16.43-218.99
+south  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``    M5     x 16.04-218.03
 =====  =======================================================  =====  ================
 
 Every signal pin is 0.024 um wide and reaches 0.084 um in from the edge
@@ -131,34 +126,34 @@ scan chains 14-15   ``scan_out[15:14]``     ring_clk  out  4,500       0
 4.2 Mean clock arrival
 ----------------------
 
-The mean arrival of each clock at its registers in run s06 is listed below,
+The mean arrival of each clock at its registers in run s17 is listed below,
 midway between the early and late arrival of each register's clock pin.
 
 ==========  ==========  ==========  ==========
 Clock       SS (ps)     TT (ps)     FF (ps)
 ==========  ==========  ==========  ==========
-clk         265.8       202.8       171.1
-ring_clk    150.9       114.0       95.2
+clk         255.3       195.1       164.5
+ring_clk    152.1       114.8       95.9
 ==========  ==========  ==========  ==========
 
 In the SDC files an input delay is the budget plus the mean arrival, and an
 output delay is the budget less the mean arrival. Maximum delays use the SS
 mean, since setup is signed off at SS, and minimum delays the FF mean, since
-hold is signed off at FF. The resulting figures of run s06, the same in both
+hold is signed off at FF. The resulting figures of run s17, the same in both
 modes, are listed below. For a check at another corner they must be formed
 again from that corner's mean.
 
 ===================  ==========  ==========
 Ports                Max (ps)    Min (ps)
 ===================  ==========  ==========
-``pix_in_*``         595.8       171.1
-``pix_out_*``        144.2       -171.1
-``ring_in_*``        4,650.9     95.2
-``ring_out_*``       4,349.1     -95.2
-``scan_in[13:0]``    665.8       171.1
-``scan_out[13:0]``   134.2       -171.1
-``scan_in[15:14]``   4,650.9     95.2
-``scan_out[15:14]``  4,349.1     -95.2
+``pix_in_*``         585.3       164.5
+``pix_out_*``        154.7       -164.5
+``ring_in_*``        4,652.1     95.9
+``ring_out_*``       4,347.9     -95.9
+``scan_in[13:0]``    655.3       164.5
+``scan_out[13:0]``   144.7       -164.5
+``scan_in[15:14]``   4,652.1     95.9
+``scan_out[15:14]``  4,347.9     -95.9
 ===================  ==========  ==========
 
 4.3 Insertion delay to the port registers
@@ -166,37 +161,37 @@ Ports                Max (ps)    Min (ps)
 
 The neighbouring blocks balance their port registers against the mean
 arrival of section 4.2. The spread of the BSU's own port registers around
-it, midway between early and late arrival, is listed below for run s06.
+it, midway between early and late arrival, is listed below for run s17.
 
 ===================  =========  ======================  ======================
 Interface            Registers  SS min-max (ps)         FF min-max (ps)
 ===================  =========  ======================  ======================
-``pix_in_*``         136        268.0-299.8             174.5-199.8
-``pix_out_*``        82         271.6-295.0             172.7-196.6
-``ring_in_*``        872        144.4-158.6             90.4-100.7
-``ring_out_*``       17         150.0-155.1             93.5-99.2
-``scan_in[13:0]``    14         231.6-299.8             149.4-199.8
-``scan_out[13:0]``   14         232.8-298.3             150.6-198.4
-``scan_in[15:14]``   2          142.9-146.1             88.8-91.9
-``scan_out[15:14]``  2          145.2-146.4             90.9-91.8
+``pix_in_*``         136        253.3-275.3             160.2-177.9
+``pix_out_*``        82         254.6-263.7             162.2-169.5
+``ring_in_*``        872        143.9-161.1             89.5-103.3
+``ring_out_*``       17         151.1-153.8             94.9-97.7
+``scan_in[13:0]``    14         223.5-266.3             143.3-171.5
+``scan_out[13:0]``   14         221.8-275.5             141.5-179.0
+``scan_in[15:14]``   2          145.7-147.9             91.4-93.1
+``scan_out[15:14]``  2          146.5-152.4             91.9-96.1
 ===================  =========  ======================  ======================
 
 The pixel input registers include the counters and gates that
 ``pix_in_valid`` and ``pix_in_col_start`` reach, and the ring input
 registers include the configuration registers that ``ring_in_data`` loads.
-Every port register lies within 34.2 ps of its clock's mean, the widest
+Every port register lies within 33.5 ps of its clock's mean, the widest
 spread being at SS, where sign-off allows 40.7 ps. The scan ports reach
 the first and last flip-flops of their chains, which lie across the whole
 block, so their spread is wider than that of the pixel ports. The latest
-arrival at SS is 334.5 ps at a flip-flop and 305.4 ps at a macro clock pin,
-against the specification's limit of 350 ps.
+arrival at SS is 313.9 ps at a flip-flop and 291.6 ps at a gated macro
+clock pin, against the specification's limit of 350 ps.
 The timing models carry the insertion delay of each clock as its clock tree
 path.
 
 4.4 Slack at the ports
 ----------------------
 
-The worst slack of each interface in run s06 is listed below, from the
+The worst slack of each interface in run s17 is listed below, from the
 sign-off constraints and from the hand-off SDC files, each timed on
 ``final.v`` and ``final.spef`` one corner at a time. Setup is at SS and
 hold at FF, in functional mode.
@@ -204,25 +199,25 @@ hold at FF, in functional mode.
 ===================  ================  ================  ================  ================
 Interface            Setup, sign-off   Setup, hand-off   Hold, sign-off    Hold, hand-off
 ===================  ================  ================  ================  ================
-``pix_in_*``         35.2 ps           55.4 ps           20.6 ps           32.7 ps
-``pix_out_*``        34.3 ps           14.1 ps           86.2 ps           74.1 ps
-``ring_in_*``        4,226.7 ps        4,239.2 ps        16.8 ps           23.8 ps
-``ring_out_*``       5,276.7 ps        5,264.1 ps        59.8 ps           52.9 ps
-``scan_in[13:0]``    89.1 ps           109.3 ps          27.3 ps           39.4 ps
-``scan_out[13:0]``   165.2 ps          145.0 ps          64.2 ps           52.1 ps
-``scan_in[15:14]``   5,279.9 ps        5,292.5 ps        27.3 ps           34.2 ps
-``scan_out[15:14]``  5,211.6 ps        5,199.0 ps        84.1 ps           77.2 ps
+``pix_in_*``         36.1 ps           55.6 ps           5.7 ps            17.8 ps
+``pix_out_*``        39.0 ps           19.4 ps           74.9 ps           62.8 ps
+``ring_in_*``        4,587.0 ps        4,598.9 ps        6.4 ps            13.5 ps
+``ring_out_*``       5,292.5 ps        5,280.6 ps        61.4 ps           54.3 ps
+``scan_in[13:0]``    171.8 ps          191.3 ps          10.7 ps           22.8 ps
+``scan_out[13:0]``   140.3 ps          120.8 ps          48.7 ps           36.6 ps
+``scan_in[15:14]``   5,312.8 ps        5,324.7 ps        7.6 ps            14.7 ps
+``scan_out[15:14]``  5,267.8 ps        5,255.9 ps        54.8 ps           47.7 ps
 ===================  ================  ================  ================  ================
 
 The two differ by a fixed amount for each clock and corner. The sign-off
 constraints name the register nearest the mean as a reference pin, and the
 timer counts a maximum budget from that register's late arrival and a
-minimum budget from its early arrival. At SS the late arrival lies 20.1 ps
-after the clk mean (12.6 ps for ``ring_clk``), and at FF the early arrival
-12.1 ps before it (7.0 ps for ``ring_clk``). The hand-off numbers count
+minimum budget from its early arrival. At SS the late arrival lies 19.5 ps
+after the clk mean (11.9 ps for ``ring_clk``), and at FF the early arrival
+12.2 ps before it (7.1 ps for ``ring_clk``). The hand-off numbers count
 from the mean itself, so inputs show those amounts more slack and outputs
-less. The worst slack of the whole block is the same in both: +10.52 ps
-setup and +1.64 ps hold in functional mode, +114.30 ps setup and +1.64 ps
+less. The worst slack of the whole block is the same in both: +10.73 ps
+setup and +4.38 ps hold in functional mode, +222.68 ps setup and +4.38 ps
 hold in shift mode.
 
 4.5 Exceptions
@@ -319,25 +314,25 @@ off, so shifting never changes a table or a prediction. Only the func and
 shift modes are timed.
 
 Chains 0 to 13 run on ``clk`` and chains 14 and 15 on ``ring_clk``
-(specification, section 5.4). The chains of run s06 are listed below as
+(specification, section 5.4). The chains of run s17 are listed below as
 traced and shifted in the scan shift simulation of its final netlist. An
 inverting chain delivers the complement of the bit shifted in.
 
 ===================  ==========  ============  ===========
 Chains               Clock       Length        Parity
 ===================  ==========  ============  ===========
-0, 1, 3, 4, 6, 7,    clk         781           inverting
-9, 10, 12
-2, 5, 8, 11, 13      clk         782           true
+0, 2, 4, 7, 9, 11    clk         781           inverting
+1, 3, 5, 6, 8, 10,   clk         782           true
+12, 13
 14, 15               ring_clk    606           true
 ===================  ==========  ============  ===========
 
-A full load of run s06 takes 782 shift cycles, 7.8 us at 100 MHz.
+A full load of run s17 takes 782 shift cycles, 7.8 us at 100 MHz.
 
 7 Power
 =======
 
-The supply pins are straps on the two top layers, listed below for run s06.
+The supply pins are straps on the two top layers, listed below for run s17.
 Both nets alternate on each layer, 3.2 um apart.
 
 =====  =====  ==========  ======  ==========  ==========  ==============
@@ -365,7 +360,7 @@ VDD    7.14 mV, 1.02%  41%             2.5%
 VSS    9.96 mV, 1.42%  57%             2.5%
 =====  ==============  ==============  ==============
 
-The drops of run s15 (release 1.2) are at 0.7 V and 150.09 mW, the
+The drops of run s17 (release 1.2) are at 0.7 V and 150.09 mW, the
 workload's power with 3 mW added for each prediction bank, 2 mW for each
 kernel macro and 1 mW for each raw ring macro. Of that power, 118.29 mW is
 drawn by the macros, 58.29 mW of it by their Liberty models, and most of

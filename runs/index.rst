@@ -90,6 +90,15 @@ d08    1a112e8       8       detail route   -8.78    -35.80     -2.07     0     
 t06    1a112e8       8       trim           +10.73   0          +0.24     0      0            -
 x03    1a112e8       8       hold patch     +10.73   0          +0.24     0      0            passed through
 s15    f1140ca (i)   8       sign-off       +10.73   0          +0.24     0      0            9,652 / 22,573
+t07    e4a4d84 (j)   8       trim on s15    +10.73   0          +4.38     0      0            -
+g11    eac4dbf       8       global route   +5.03    0          +4.45     0      -            -
+d09    eac4dbf       8       detail route   -7.01    -19.80     -2.58     0      0            -
+t08    eac4dbf       8       trim           +14.02   0          +0.03     0      0            -
+s16    eac4dbf (k)   8       sign-off       +14.02   0          +0.03     0      0            9,653 / 22,574
+g12    e4a4d84       8       global route   +5.19    0          +4.22     0      -            -
+d10    e4a4d84       8       detail route   -8.78    -35.80     -2.07     0      0            -
+t09    e4a4d84       8       trim           +10.73   0          +4.38     0      0            -
+s17    e4a4d84 (k)   8       sign-off       +10.73   0          +4.38     0      0            9,652 / 22,573
 =====  ============  ======  =============  =======  =========  ========  =====  ===========  ===============================
 
 Each run has a record in this folder, named after the run.
@@ -127,3 +136,9 @@ have the machine's memory (runs/c09_c17_release_1_2_tree.rst).
 wrapper files of 1a112e8, and the scan shift and four-state RTL checks
 again at 24370a7 on the same build (runs/s15_release_1_2.rst).
 
+(j) Trial of the changed swap stage on the routed database of s15, before
+the change was committed in e4a4d84 (runs/s16_s17_release_1_2_make.rst).
+
+(k) One uninterrupted ``make signoff SIGNOFF_ARGS=--record THREADS=8`` from a
+clean clone with an empty build folder. s16 differs from s15 after the tree
+stage by one flop's orientation (runs/s16_s17_release_1_2_make.rst).

@@ -7,10 +7,10 @@ bsu,core_area_um2,40068.8
 bsu,die_area_um2,40956.4
 bsu,excepted_endpoints,4702
 bsu,exceptions,12
-bsu,hold_slack_ns,0.000238
+bsu,hold_slack_ns,0.004376
 bsu,max_delays_ns,5.8138
 bsu,period_ns,0.8138
-bsu,power_mw,150.089
+bsu,power_mw,150.086
 bsu,setup_slack_ns,0.010726
 bsu,synth_cells,54223
 bsu,timed_endpoints,50218

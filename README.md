@@ -10,17 +10,15 @@ from SystemVerilog RTL with ORFS synthesis and the project's own Tcl stages.
 Release 1.2, on main, gates each of the 40 macro clock pins by its port
 enable to recover power.
 
-![Routed release 1.2 layout, run s15](runs/s15_routed.png)
+![Routed release 1.2 layout, run s17](runs/s17_routed.png)
 
-Release 1.2 is **signed off**: sign-off gave SIGNOFF PASS for `bsu` with
-28 checks passed, the power goal of at most 170 mW included (150.09 mW, run
-s15). Its layout was built by `make signoff SIGNOFF_ARGS=--record` from a
-clean clone of commit 1a112e8. That make stopped in the hand-off check
-before sign-off, and sign-off and the own checks ran in a second make
-after two commits that change no built file up to the views (the
-synthesized netlist is byte-identical), and two own checks again after a
-third (runs/s15_release_1_2.rst). Every own check passed. One uninterrupted
-make of one commit has not been run for release 1.2.
+Release 1.2 is **signed off**. One uninterrupted
+`make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean clone of commit
+e4a4d84 with an empty build folder (run s17) built it from RTL to GDS and
+views in 6,939 s. Sign-off gave SIGNOFF PASS for `bsu` with 28 checks
+passed, the power goal of at most 170 mW included (150.09 mW), and every
+own check passed (runs/s16_s17_release_1_2_make.rst). The same make of
+the commit before (eac4dbf, run s16) passed as well.
 
 ## Releases
 
@@ -31,7 +29,7 @@ landed branch.
 |---|---|---|---|
 | 1.0 | c008fdf (RTL, constraints, flow), 98c828e (as landed) | the block as specified, rule 3 of section 3.4 of the specification as first written | SIGNOFF PASS in run s06, and again in runs s08 (e2627ce) and s12 (c239ead), figure for figure |
 | 1.1 | c239ead (ECO files in `eco/`, built and signed off in one make) | release 1.0 with marked returns leaving at zero intensity, made as an ECO on the release 1.0 layout | SIGNOFF PASS in run s13 (`bsu_eco1`, frozen table included), in the same make as s12 |
-| 1.2 | 1a112e8 (built), 24370a7 (checks as run) | release 1.1's function, a new implementation from RTL with gated macro clocks, registered raw ring strobes and a flow without a full reroute or post-route clock splits | SIGNOFF PASS in run s15, power 150.09 mW |
+| 1.2 | e4a4d84 | release 1.1's function, a new implementation from RTL with gated macro clocks, registered raw ring strobes and a flow without a full reroute or post-route clock splits | SIGNOFF PASS in run s17 (one make), power 150.09 mW; before it s15 (two makes) and s16 (one make, eac4dbf) |
 
 Releases 1.0 and 1.1 build from a checkout of commit c239ead: its
 `make signoff` rebuilds release 1.0 from its frozen sources, signs it off
@@ -44,13 +42,13 @@ description say what changed; nothing changes at the ports.
 ## Targets and results
 
 Each target of the requirements is listed with the figure measured on the
-release 1.2 layout (run s15) and on release 1.1 (run s13). Slack is at SS
+release 1.2 layout (run s17) and on release 1.1 (run s13). Slack is at SS
 for setup and FF for hold, on parasitics extracted from the routed layout.
 
-| Target | Requirement | Release 1.2 (run s15) | Release 1.1 (run s13) |
+| Target | Requirement | Release 1.2 (run s17) | Release 1.1 (run s13) |
 |---|---|---|---|
 | Core clock | 813.8 ps at SS | WNS +10.73 ps in func, +222.68 ps in shift | +10.52 ps, +114.30 ps |
-| Hold at FF | no violation | +0.24 ps | +1.71 ps |
+| Hold at FF | no violation | +4.38 ps | +1.71 ps |
 | Power (own goal) | at most 170 mW in the workload | 150.09 mW (expected 150.8 mW) | 228.35 mW |
 | Throughput | 32 cycles per pixel, every return a seed | 32 | 32 |
 | Update latency | at most 10 cycles, kernel read to bank write | 10 (8 and 16 lanes) | 10 |
@@ -81,6 +79,7 @@ The project needs these tools on the path:
 - `yosys` with `read_slang`, `openroad`, `klayout` and OpenROAD-flow-scripts
   at `/opt/orfs/flow` with the ASAP7 platform and its fakeram macros
 - `verilator`, `iverilog`, `tclsh` with tcllib, `python3`, `make`
+- ImageMagick's `convert`, only for `make routed-image`
 
 ## Use
 
@@ -100,9 +99,10 @@ copy, and `signoff run --early` on the placed database. Other targets:
 | `make signoff` | the block to GDS and every view, its whole sign-off run (faults and the power goal included) and the own checks below |
 | `make place` | synthesis, floorplan, grid, scan and placement into build/flow |
 | `make -C flow gds views handoff` | clock tree, global and detailed routing, threshold swaps, hold patch, fill, GDS, views and the hand-off check |
-| `make own-checks` | floorplan and scan check, target report (with the gate enable slack), bus plan, scan shift, four-state (RTL and netlist) and latency benches, each with its bad input |
+| `make own-checks` | floorplan and scan check, target report (with the gate enable slack), bus plan, the hand-off check's bad input, scan shift, four-state (RTL and netlist) and latency benches, each with its bad input |
 | `make gate-activity` | edges at every gated macro clock pin in the workload window of the RTL bench, with the clock power that they draw |
 | `make bus-plan-doc BUS_RUN=name` | the bus plan datasheet, doc/bus_plan.rst, from the routed database |
+| `make routed-image` | the routed layout as a small picture (build/flow/final_small.png) for a run record |
 | `make integration-figures` | the pin, clock, port, slack and power figures of the integration notes, from the final database and the sign-off report |
 | `make lanes` | the bench at 8 and 16 lanes, outside sign-off |
 | `make latency` | the latency bench at 8 and 16 lanes |
@@ -158,18 +158,14 @@ resets, scan and power data.
 
 Nothing stands in a pending list. These known weaknesses remain:
 
-- Release 1.2 has not been built and signed off by one uninterrupted
-  `make signoff` of one commit (run s15 took two makes and a repeat of two
-  own checks, as its record says).
-- The hold margin at FF is +0.24 ps (run s15), on a lane path that the
-  swap stage left at that value. The patch stage adds buffers only below
-  zero, so the margin rests on the swap stage matching sign-off's
-  extraction, which it did to 0.01 ps here.
-- Two rules added for release 1.2 have not been seen to fail on a bad
-  input: the scan shift check's rule that the 40 macro clock gates have SE
-  tied low, and the hand-off check's list of the endpoints that may stay
-  unconstrained in shift mode.
-
+- The hold margin at FF is +4.38 ps (run s17), under the 5 ps that the
+  swap stage aims at, on one path that no flavor change improves. The
+  patch stage adds buffers only below zero.
+- Runs at 8 threads do not always repeat exactly. The tree stage placed one
+  cell in a different orientation in each of runs s15, s16 and s17, from
+  byte-identical placed databases. In s16 that flip changed global route
+  and every later figure (+14.02 ps setup and +0.03 ps hold, against
+  +10.73 and +0.24 ps in s15). The cause was not found.
 - Sign-off simulates its mutants without assertions, so the edge counts in
   the macro wrappers cannot catch a mutant. Mutant 107 (a bank write enable
   stuck at one, which rewrites the word that the write register already
