@@ -99,6 +99,7 @@ g12    e4a4d84       8       global route   +5.19    0          +4.22     0     
 d10    e4a4d84       8       detail route   -8.78    -35.80     -2.07     0      0            -
 t09    e4a4d84       8       trim           +10.73   0          +4.38     0      0            -
 s17    e4a4d84 (k)   8       sign-off       +10.73   0          +4.38     0      0            9,652 / 22,573
+c19    9f4aa27 (l)   8       clock tree     +6.04    0          +4.28     -      -            -
 =====  ============  ======  =============  =======  =========  ========  =====  ===========  ===============================
 
 Each run has a record in this folder, named after the run.
@@ -142,3 +143,7 @@ the change was committed in e4a4d84 (runs/s16_s17_release_1_2_make.rst).
 (k) One uninterrupted ``make signoff SIGNOFF_ARGS=--record THREADS=8`` from a
 clean clone with an empty build folder. s16 differs from s15 after the tree
 stage by one flop's orientation (runs/s16_s17_release_1_2_make.rst).
+
+(l) Two tree stages side by side on the placed database of s17, with the
+design written out before and after mirroring; they differ in the
+orientation of two cells (runs/s16_s17_release_1_2_make.rst).

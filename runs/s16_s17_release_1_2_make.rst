@@ -119,10 +119,19 @@ between N and FN in the tree stage's legalization and mirroring:
 
 The inverter's flip in s17 left global route unchanged. The flop's flip in
 s16 changed the M2 resources by two tracks (981,466 against 981,468) and
-with that the routes and the repairs. So a run at 8 threads repeats
-figure for figure only as long as the tree stage places every cell in the
-same orientation. The cause inside the tree stage was not found. Both
-results pass sign-off.
+with that the routes and the repairs. Both results pass sign-off.
+
+To find the step, trial c19 ran the tree stage twice side by side at 8
+threads on the placed database of s17, in folders of their own, with the
+design written out as DEF just before and just after the stage's
+``optimize_mirroring``. The two DEFs before it were identical, and the two
+after it differed in the same two cells, each flipped the other way in
+the two sessions. So mirroring decides these two cells differently from one
+session to the next. Why was not traced inside the tool. The committed flow still calls it, so a
+run at 8 threads repeats figure for figure only when both cells come out
+as in s15 and s17. Dropping the call from the tree stage, or following it
+with a fixed choice, is left for the next change of the flow, which needs
+a new make of its own.
 
 5 Own checks
 ============

@@ -161,11 +161,12 @@ Nothing stands in a pending list. These known weaknesses remain:
 - The hold margin at FF is +4.38 ps (run s17), under the 5 ps that the
   swap stage aims at, on one path that no flavor change improves. The
   patch stage adds buffers only below zero.
-- Runs at 8 threads do not always repeat exactly. The tree stage placed one
-  cell in a different orientation in each of runs s15, s16 and s17, from
-  byte-identical placed databases. In s16 that flip changed global route
-  and every later figure (+14.02 ps setup and +0.03 ps hold, against
-  +10.73 and +0.24 ps in s15). The cause was not found.
+- Runs at 8 threads do not always repeat exactly. The tree stage's
+  `optimize_mirroring` flips two cells either way from one session to the
+  next (trial c19), from byte-identical placed databases. In s16 one such
+  flip changed global route and every later figure (+14.02 ps setup and
+  +0.03 ps hold, against +10.73 and +0.24 ps in s15). The call is still in
+  the flow.
 - Sign-off simulates its mutants without assertions, so the edge counts in
   the macro wrappers cannot catch a mutant. Mutant 107 (a bank write enable
   stuck at one, which rewrites the word that the write register already
