@@ -862,11 +862,9 @@ repair_timing -hold  -hold_margin 6
 source flow/hold_report.tcl
 report_hold_buffers "the tree"
 
-# No optimize_mirroring here: from one identical database it flipped two
-# cells either way from session to session (trial c19), and one flip made
-# a whole run differ after global route.
 join_fences
 detailed_placement -max_displacement {500 100}
+optimize_mirroring
 check_placement -verbose
 
 global_connect
