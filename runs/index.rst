@@ -100,6 +100,11 @@ d10    e4a4d84       8       detail route   -8.78    -35.80     -2.07     0     
 t09    e4a4d84       8       trim           +10.73   0          +4.38     0      0            -
 s17    e4a4d84 (k)   8       sign-off       +10.73   0          +4.38     0      0            9,652 / 22,573
 c19    9f4aa27 (l)   8       clock tree     +6.04    0          +4.28     -      -            -
+c20    2cc76f6 (l)   8       clock tree     +3.75    0          +5.57     -      -            -
+g13    2cc76f6       8       global route   +5.41    0          +5.13     0      -            -
+d11    2cc76f6       8       detail route   -9.20    -27.69     -3.97     0      0            -
+t10    2cc76f6       8       trim           +10.18   0          +3.82     0      0            -
+s18    2cc76f6 (m)   8       sign-off       +10.18   0          +3.82     0      0            9,648 / 22,569
 =====  ============  ======  =============  =======  =========  ========  =====  ===========  ===============================
 
 Each run has a record in this folder, named after the run.
@@ -147,3 +152,8 @@ stage by one flop's orientation (runs/s16_s17_release_1_2_make.rst).
 (l) Two tree stages side by side on the placed database of s17, with the
 design written out before and after mirroring; they differ in the
 orientation of two cells (runs/s16_s17_release_1_2_make.rst).
+
+(m) One uninterrupted make from a clean clone with the tree stage's
+mirroring taken out. Sign-off failed electrical on one pin's slew (321.7 ps
+against 320 ps); the call was put back in 569cb7a
+(runs/s16_s17_release_1_2_make.rst).

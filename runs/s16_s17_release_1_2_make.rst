@@ -28,7 +28,8 @@ s17    e4a4d84  hold swaps aim at 5 ps,   0, 6,939 s  SIGNOFF PASS, 28 checks
    s17: SIGNOFF PASS bsu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
    s17: func  fast hold   worst     4.38 ps  from inputs    13.52 ps  to outputs    36.59 ps
 
-Run s17 is the release's run of record. Its layout equals that of run s15
+Run s17 is the release's run of record. A third make (s18, section 4)
+tried the flow without the tree stage's mirroring and failed sign-off. Its layout equals that of run s15
 up to the detailed route, and its figures equal those of s15 apart from the
 hold swaps. The lock check is not applicable in a clone, which has no
 locked copy beside it; ``signoff lock`` passes in the working checkout.
@@ -129,9 +130,30 @@ after it differed in the same two cells, each flipped the other way in
 the two sessions. So mirroring decides these two cells differently from one
 session to the next. Why was not traced inside the tool. The committed flow still calls it, so a
 run at 8 threads repeats figure for figure only when both cells come out
-as in s15 and s17. Dropping the call from the tree stage, or following it
-with a fixed choice, is left for the next change of the flow, which needs
-a new make of its own.
+as in s15 and s17.
+
+The call was then taken out of the tree stage (commit 2cc76f6). Trial c20
+ran the changed stage twice side by side as before, and the two DEFs after
+its last legalization were identical. Run s18, one make of 2cc76f6 from a
+clean clone, built the block with hold +3.82 ps and setup +10.18 ps, and
+every own check passed, but sign-off failed (exit 2 after 5,895 s):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 242 s
+           fail slew/func/SS: 1 pins over; worst u_banks._276_/B 0.3217 ns (at most 0.32)
+   SIGNOFF FAIL bsu (not signed off): 27 passed; failed: electrical; ...
+
+The pin is an input of an OR5 gate of the prediction gather, on net
+``u_banks.result[156]``. Slew is repaired at global route with a 25%
+margin on estimated wires, and the routed net of s18 went past the limit
+all the same. The net was not studied further. The same pin passed in
+s15, s16 and s17. No later stage repairs slew on the routed
+database, so the miss stood. There was no time left in the session for a
+fix and a further make, so the call was put back (569cb7a), and the flow
+of run s17 remains the release flow, with the repeatability weakness
+listed. A later change can drop the call again together with a slew
+repair of the swap stage.
 
 5 Own checks
 ============

@@ -165,8 +165,10 @@ Nothing stands in a pending list. These known weaknesses remain:
   `optimize_mirroring` flips two cells either way from one session to the
   next (trial c19), from byte-identical placed databases. In s16 one such
   flip changed global route and every later figure (+14.02 ps setup and
-  +0.03 ps hold, against +10.73 and +0.24 ps in s15). The call is still in
-  the flow.
+  +0.03 ps hold, against +10.73 and +0.24 ps in s15). Without the call the
+  stage repeated exactly (trial c20), but run s18 then failed sign-off's
+  slew limit on one prediction gather pin by 1.7 ps, since no stage after
+  global route repairs slew. The call is back in the flow.
 - Sign-off simulates its mutants without assertions, so the edge counts in
   the macro wrappers cannot catch a mutant. Mutant 107 (a bank write enable
   stuck at one, which rewrites the word that the write register already
