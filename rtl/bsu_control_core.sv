@@ -135,4 +135,23 @@ module bsu_control_core (
 
     assign snapshot = snapshot_q;
 
+    // Snapshot register held from each acknowledge until the request falls,
+    // because the ring copies it on the edge that drops the request.
+    // Synthesis drops this check, which drives no port.
+    logic        snapshot_held = 1'b0;
+    logic        snapshot_acknowledge_last = 1'b0;
+    logic [63:0] snapshot_value = '0;
+
+    always @(negedge clk) begin
+        if (snapshot_request !== 1'b1) begin
+            snapshot_held = 1'b0;
+        end else if (snapshot_held) begin
+            snapshot_register_held : assert (snapshot_q == snapshot_value);
+        end else if (snapshot_acknowledge === 1'b1 && snapshot_acknowledge_last !== 1'b1) begin
+            snapshot_held = 1'b1;
+            snapshot_value = snapshot_q;
+        end
+        snapshot_acknowledge_last = snapshot_acknowledge;
+    end
+
 endmodule
