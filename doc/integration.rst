@@ -280,9 +280,9 @@ Reset           Port              First transfer
                                   earliest 133 ``clk`` edges after the pin rises (4 for the
                                   synchronizer, 128 for the clear sweep, 1 to apply). The core
                                   is ready once the ring's answering commit has been applied,
-                                  which with ``ring_clk`` at 100 MHz reaches the core about
-                                  50 ns after the ring sees the configured flag fall. Pixels
-                                  before that are ignored and not counted.
+                                  which reaches the core within the bound of section 6.3 of
+                                  the specification. Pixels before that are ignored and not
+                                  counted.
 ``rst_n``       ``pix_out_*``     Silent until input column c + 4 arrives for the first column c
                                   that started after the reset. Output pixel (c, r) is then
                                   driven from edge E0 + 48 of input pixel (c + 4, r).

@@ -55,15 +55,17 @@ changes.
 
 Let input pixel (c + 4, r) be sampled at edge E0. Output pixel (c, r) is
 driven from edge E0 + 48 and ``pix_out_valid`` is high for that one cycle.
-Input pixels must be at least 32 cycles apart. A pixel that comes earlier is
-dropped and counted (section 3.1 of the specification).
+Input pixels must be at least 32 cycles apart. A pixel less than 32 cycles
+after the last accepted pixel is dropped as early and counted (section 3.1
+of the specification).
 
 2 Registers
 ===========
 
 The registers are reached over the control ring at node 0x11. Every register
-is 16 bits, and unlisted addresses read as zero and ignore writes. The
-defaults are the values after a ring reset.
+is 16 bits, and unlisted addresses read as zero and ignore writes. Bits
+outside the listed fields read as zero and ignore writes. The defaults are
+the values after a ring reset.
 
 ========  ===========  =====  ========  ====================================================
 Address   Name         Type   Default   Contents
@@ -87,9 +89,9 @@ EDGEi defaults to (i + 1) * 4096, so the default bins split the range evenly.
 The STATUS default is the value after both resets. After a ring reset alone
 the ready bit still shows the core's configured flag. KADDR and KDATA are
 staging registers without a reset. They are undefined at
-power-up and keep their values through a ring reset. Right after a ring reset
-the commit_idle bit of STATUS falls for as long as the answering commit of
-section 6.3 of the specification is in flight.
+power-up and keep their values through a ring reset. After a ring reset that
+finds the configured flag low, commit_idle is low while the answering commit
+of section 6.3 of the specification is in flight.
 
 The bits of STATUS are listed below. Writing 1 to an overrun bit clears it.
 
@@ -147,10 +149,20 @@ Header followed by an idle cycle                Forwarded, otherwise ignored.
 Third valid word without an idle cycle          Forwarded, otherwise ignored.
 Words after a ring reset, before an idle cycle  Neither forwarded nor decoded.
 Ring reset during a pending commit or kernel    The request is cleared. A request the core has seen
-write                                           completes from the unreset hand-over register. The
-                                                hand-over stays busy until the acknowledge falls.
-Core reset during a pending kernel write        The column is written once or twice, always with the
-                                                same data, and the request is acknowledged once.
+write                                           completes from the unreset hand-over register, unless
+                                                a core reset also comes before the column is written.
+                                                The hand-over stays busy until the acknowledge falls.
+Ring reset during a snapshot                    The snapshot is abandoned. The CNT registers read zero
+                                                until the next snapshot.
+Core reset during a pending commit              A commit acknowledged before the reset is not taken
+                                                again. The answering commit carries the same settings.
+                                                A commit whose request is still unseen is taken after
+                                                the reset.
+Core reset during a pending kernel write        The column is written once and the request is
+                                                acknowledged once.
+Core reset during a snapshot                    A snapshot acknowledged before the reset completes with
+                                                the counts taken before it. One not yet acknowledged
+                                                is taken after the reset, with the counters at zero.
 Core reset with uncommitted register writes     The answering commit carries the last commit since the
                                                 ring's reset, or the defaults, never the uncommitted
                                                 values.

@@ -129,8 +129,7 @@ is accepted, rejected or ignored by the rules below, taken in order.
    new column as row 0. The column counter advances.
 4. Any other pixel takes the next row. If that row would be 256, the pixel is
    dropped as long and counted, and the row counter stays at 256. After a core
-   reset the row counter is 256, so pixels before the first column start are
-   dropped as long.
+   reset the row counter is 256.
 
 An accepted pixel (c, r) is written into the raw ring. Its returns may be
 seeds (section 3.2), and its arrival retires output pixel (c - 4, r): the
@@ -404,19 +403,22 @@ the ring slots' row counts and start bits, the status counters and the
 configured flag. It then runs the clear sweep (128 cycles). The kernel tables
 and the ring registers keep their contents. The core becomes ready at the
 first accepted column start after the sweep has ended and the answering
-commit (section 6.3) has reached the core. With ``ring_clk`` at 100 MHz the
-commit reaches the core about 50 ns after the ring sees the configured flag
-fall.
+commit (section 6.3) has reached the core. A request that the core
+acknowledged before its reset is not answered again (section 6.2), and a
+kernel write that it has seen but not yet made is made after the reset if
+its request is still high.
 
 A ring reset alone returns the ring registers to their defaults, drives
 ``ring_out_valid`` low, and clears only the request side of each handshake.
-The hand-over and staging registers have no reset, so a request that the
+The hand-over and staging registers have no reset, and the core keeps every
+request that it has seen until it has acted on it, so a request that the
 core has already seen completes with stable data. The core keeps running on
 its last committed configuration. After its reset ends, the ring node waits
 for an idle ring cycle before it forwards or decodes a word.
 
-The synchronizers of the request and acknowledge signals have no reset,
-because they must follow the other domain across a reset of their own.
+The synchronizers of the request and acknowledge signals and the core's
+acknowledge flip-flops have no reset, because they must follow the other
+domain across a reset of their own.
 
 5.3 First transfers after reset
 -------------------------------
@@ -486,16 +488,21 @@ ring.
   column into the four kernel macros in a cycle without a kernel read, then
   acknowledges.
 - Snapshot: the ring raises the request. The core copies its status counters
-  into the snapshot register, which it holds, and acknowledges. The ring then
-  copies the snapshot into its counter registers.
+  into the snapshot register, which it holds until the request falls, and
+  acknowledges. The ring copies the snapshot into its counter registers on
+  the edge at which it drops the request.
 - Configured: the core sets this flag when it applies a commit, and clears it
   on a core reset. Its ring-domain copy is the ready bit of STATUS.
 - Received: the core sets this flag when it takes a commit into its pending
   register, and clears it on a core reset (section 6.3).
 
-The ring drops its request when it sees the acknowledge, and the core drops
-the acknowledge when it sees the request fall. A hand-over is idle when both
-its request and its synchronized acknowledge are low. A commit or kernel
+The core takes a request at the third ``clk`` edge after the ``ring_clk``
+edge that raises it, or at the fourth when the first synchronizer flip-flop
+resolves late. It keeps a request that it has taken until it has acted on
+it, even if the request falls first. The ring drops its request when it sees
+the acknowledge, and the core drops the acknowledge when it sees the request
+fall, and at no other time. A hand-over is idle when both its request and
+its synchronized acknowledge are low. A commit or kernel
 write that finds its hand-over busy is dropped and sets a sticky overrun bit.
 
 6.3 Configuration and commit
@@ -516,15 +523,25 @@ column start that would apply it. The answer carries the last commit since the r
 reset, which the hand-over register still holds. If there has been no
 commit since the ring's reset, it carries the register defaults. The core
 therefore resumes with the last committed settings, never with settings that
-software has written but not committed.
+software has written but not committed. The answering commit reaches the core
+at most one ``ring_clk`` cycle and four ``clk`` cycles after the ring sees the
+configured flag low, when the commit hand-over is idle.
+
+The ring takes the configured flag through a two-flop synchronizer. A ring
+reset whose internal reset ends at most one ``ring_clk`` cycle after the
+core applies a commit can therefore still see the flag low, and the ring
+then answers with the defaults, which the core applies at its next accepted
+column start.
 
 6.4 Kernel load
 ---------------
 
 Software writes the 16 taps into KDATA0 to KDATA15 and the address into
 KADDR, then writes the KERNEL bit of COMMAND. The staging registers can be
-rewritten as soon as the command is given. A load takes about 18 ring
-packets, and the column reaches the macros within about 60 ns of the command.
+rewritten as soon as the command is given. A load takes 18 ring packets. The
+column reaches the macros at most 32 ``clk`` cycles after the ``ring_clk``
+edge that samples the command's data word at 8 lanes (4 to take the request
+and up to 28 seed reads), and at most 18 at 16 lanes.
 The tables keep their contents through both resets, and are undefined at
 power-up, so software must load every word that a seed can read.
 

@@ -124,13 +124,13 @@ reason = "the commit hand-over register is held from request to acknowledge, and
 scheme = "qualified"
 from   = ["u_ctrl.u_registers.kernel_column", "u_ctrl.u_registers.kernel_address"]
 to     = ["u_kernel.g_macro[*].u_ram.u_macro.wd_in", "u_kernel.g_macro[*].u_ram.u_macro.addr_in"]
-reason = "the kernel hand-over column and address are held from request to acknowledge, and the macros' write enable and address select follow only from the synchronized kernel request (Specification, section 6.2 Handshakes)"
+reason = "the kernel hand-over column and address are held from request to acknowledge, and after a ring reset for at least six ring_clk cycles, longer than the 32 clk cycles in which the core writes a request that it has taken; the macros' write enable and address select follow only from the synchronized kernel request (Specification, sections 6.2 Handshakes and 6.4 Kernel load)"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ctrl.u_core.snapshot"]
 to     = ["u_ctrl.u_registers.cnt_early_q", "u_ctrl.u_registers.cnt_long_q", "u_ctrl.u_registers.cnt_seeds_q", "u_ctrl.u_registers.cnt_bloom_q"]
-reason = "the snapshot register is held from capture until the request falls, and the counter registers' clock gate opens only on the synchronized snapshot acknowledge (Specification, section 6.2 Handshakes)"
+reason = "the snapshot register is held from capture until the request falls, also across a core reset, because the core's acknowledge falls only when it sees the request low; the counter registers' clock gate opens only on the synchronized snapshot acknowledge (Specification, section 6.2 Handshakes)"
 
 # ------------------------------------------------------------------
 # Extra bench
