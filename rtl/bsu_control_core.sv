@@ -154,4 +154,11 @@ module bsu_control_core (
         snapshot_acknowledge_last = snapshot_acknowledge;
     end
 
+    // Also at the fall itself, which can come within half a cycle of a rewrite.
+    always @(negedge snapshot_request) begin
+        if (snapshot_held) begin
+            snapshot_register_held_at_fall : assert (snapshot_q == snapshot_value);
+        end
+    end
+
 endmodule
