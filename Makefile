@@ -10,7 +10,7 @@ THREADS ?= 8
 FLOW     = $(MAKE) --no-print-directory -C flow THREADS=$(THREADS)
 CONFIG   = signoff/bsu.toml
 
-.PHONY: all test bench lanes latency gate-activity gate-hold gate-hold-bad synth place image check early ci signoff release-signoff own-checks clean
+.PHONY: all test bench lanes latency crossing crossing-bad gate-activity gate-hold gate-hold-bad synth place image check early ci signoff release-signoff own-checks clean
 
 all: place image
 
@@ -29,6 +29,28 @@ lanes:
 latency:
 	tclsh tb/run_bench.tcl -lanes 8 -latency
 	tclsh tb/run_bench.tcl -lanes 16 -latency
+
+# Ring and core resets against the kernel and snapshot handshakes, both
+# runs of the crossing bench at both lane counts
+crossing:
+	mkdir -p build/crossing
+	tclsh scripts/crossing_bench.tcl -build build/crossing/mended | tee build/crossing/mended.log
+
+# The handshake sink that lost a withdrawn kernel request and cleared its
+# acknowledge in a core reset must fail both runs at both lane counts, the
+# kernel run on the pixel outputs and the snapshot run on the CNT registers
+# and the snapshot hold assertion.
+crossing-bad:
+	mkdir -p build/crossing
+	! tclsh scripts/crossing_bench.tcl -build build/crossing/unmended \
+		-patch tests/cases/handshake_sink_unmended.patch > build/crossing/unmended.log
+	test $$(grep -c '^FAIL lanes' build/crossing/unmended.log) -eq 4
+	grep '^ *lanes  8 +test=kernel .* first: .*pixel output at edge' build/crossing/unmended.log
+	grep '^ *lanes 16 +test=kernel .* first: .*pixel output at edge' build/crossing/unmended.log
+	grep '^ *lanes  8 +test=snapshot .* first: .*CNT_[A-Z]* reads' build/crossing/unmended.log
+	grep '^ *lanes 16 +test=snapshot .* first: .*CNT_[A-Z]* reads' build/crossing/unmended.log
+	grep '^ *lanes  8 +test=snapshot .* failed assertions, first: .*snapshot_register_held' build/crossing/unmended.log
+	grep '^ *lanes 16 +test=snapshot .* failed assertions, first: .*snapshot_register_held' build/crossing/unmended.log
 
 # ------------------------------------------------------------------
 # Flow
@@ -222,7 +244,7 @@ release-signoff:
 		checks=$$?; \
 		test $$verdict -eq 0 -a $$checks -eq 0
 
-own-checks: gate-hold gate-hold-bad check targets targets-bad bus-plan bus-plan-bad handoff-check-bad scan-shift scan-shift-bad four-state four-state-bad four-state-netlist four-state-netlist-bad latency
+own-checks: gate-hold gate-hold-bad check targets targets-bad bus-plan bus-plan-bad handoff-check-bad scan-shift scan-shift-bad four-state four-state-bad four-state-netlist four-state-netlist-bad latency crossing crossing-bad
 
 clean:
 	$(FLOW) clean

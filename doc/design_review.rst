@@ -68,7 +68,7 @@ R1    With no seed, a dim return at range 100 inside a gate  serious   Only a no
       of 256 is marked, since an empty entry reads range 0             contribution leaves the entry unchanged
 R2    An asynchronous reset edge reaches the D-side reset    serious   Two retiming flops after each synchronizer make the         bench ``handshakes``
       gates of a kernel write at different times and tears             internal reset synchronous at both edges; a request
-      a table word                                                     the core has seen is redone after its reset
+      a table word                                                     still high after a core reset is made then
 R3    The 3-bit column tag repeats every 8 columns, so two   serious   Each ring slot keeps its accepted row count, cleared by     bench ``columns``
       short columns let an old pixel leave as valid                    core reset; rows never accepted leave as zero returns
 R4    A ring reset during a pending commit lets a second     serious   The core copies the hand-over into a pending register on    bench ``handshakes``
@@ -162,3 +162,24 @@ Sign-off simulates its mutants without assertions, so the edge count of R4
 cannot catch a mutant. The bank write enable stuck at 1 (mutant 107, 108 before, a
 survivor since release 1.0) is therefore also planted as a fault, and the
 edge count stops the workload run on it.
+
+7 Reset crossings of the handshakes
+===================================
+
+Two faults at the reset crossings of the control handshakes were found in
+release 1.2 after its sign-off. They and their fixes are listed below.
+
+====  =====================================================  ========  ==========================================================  ===================================
+ID    Failing case                                           Severity  Fix                                                         Covered by
+====  =====================================================  ========  ==========================================================  ===================================
+H1    A ring reset clears a kernel request one or two ring   serious   The core keeps a request that it has seen until it has      ``bsu_crossing_tb`` ``kernel``,
+      cycles after it rises, while seed reads hold the                 acted on it (section 6.2)                                   ``make crossing`` at 8 and 16
+      kernel store. The core forgets the request, the                                                                              lanes
+      column is never written and STATUS shows the
+      hand-over idle
+H2    A core reset 13 to 17 ns after the ring samples a      minor     The core's acknowledge has no reset and falls only when     ``bsu_crossing_tb`` ``snapshot``
+      snapshot acknowledge clears it under a request that              the core sees the request low. An assertion in the core     with the assertion,
+      is still high. The core captures the cleared                     checks that the snapshot register is held from each         ``make crossing`` at 8 and 16
+      counters again near the edge at which the ring                   acknowledge until the request falls                         lanes
+      copies the snapshot
+====  =====================================================  ========  ==========================================================  ===================================

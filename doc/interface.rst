@@ -110,6 +110,9 @@ The status counters count in the ``clk`` domain, saturate at 65535 and are
 cleared by a core reset. They are read through a snapshot: write the
 SNAPSHOT bit, wait for snapshot_idle, then read the CNT registers. The
 counters themselves are not reset by a ring reset, but the CNT registers are.
+Early and long drops are counted at their pixel's E0, so a snapshot holds
+those whose E0 comes before the edge at which the core takes the request
+(section 6.2 of the specification).
 
 3 Ordering rules
 ================

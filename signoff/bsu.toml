@@ -143,6 +143,14 @@ top      = "bsu_ring_tag_tb"
 files    = ["model/bsu_model_pkg.sv", "tb/bsu_tb_pkg.sv", "tb/bsu_ring_tag_tb.sv"]
 plusargs = ["+seed=1"]
 
+# A ring reset that withdraws a kernel request while seed reads hold the
+# kernel store, and core resets of 13 to 17 ns while the ring copies the
+# snapshot register
+[[extra_bench]]
+top      = "bsu_crossing_tb"
+files    = ["model/bsu_model_pkg.sv", "tb/bsu_tb_pkg.sv", "tb/bsu_crossing_tb.sv"]
+plusargs = ["+test=kernel +seed=1", "+test=snapshot +seed=1"]
+
 # ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
