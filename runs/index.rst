@@ -105,6 +105,15 @@ g13    2cc76f6       8       global route   +5.41    0          +5.13     0     
 d11    2cc76f6       8       detail route   -9.20    -27.69     -3.97     0      0            -
 t10    2cc76f6       8       trim           +10.18   0          +3.82     0      0            -
 s18    2cc76f6 (m)   8       sign-off       +10.18   0          +3.82     0      0            9,648 / 22,569
+g14    e4758d0       8       global route   +5.19    0          +6.01     0      -            -
+d12    e4758d0       8       detail route   -20.56   -241.96    -6.18     0      0            -
+t11    e4758d0       8       trim           +12.33   0          -2.62     0      0            -
+s19    e4758d0 (n)   8       patch          -        -          -         -      -            -
+g15    6aebe8d       8       global route   +5.19    0          +6.01     0      -            -
+d13    6aebe8d       8       detail route   -20.56   -241.96    -6.18     0      0            -
+t12    6aebe8d       8       trim           +12.33   0          -2.62     0      0            -
+s20    6aebe8d (o)   8       sign-off       +12.33   0          +5.00     0      0 (p)        9,633 / 22,554
+t13    6aebe8d (q)   4       patch          -        -          -         -      -            -
 =====  ============  ======  =============  =======  =========  ========  =====  ===========  ===============================
 
 Each run has a record in this folder, named after the run.
@@ -157,3 +166,21 @@ orientation of two cells (runs/s16_s17_release_1_2_make.rst).
 mirroring taken out. Sign-off failed electrical on one pin's slew (321.7 ps
 against 320 ps); the call was put back in 569cb7a
 (runs/s16_s17_release_1_2_make.rst).
+
+(n) One make from a clean clone at the first commit of release 1.3. The
+kernel's out-of-memory killer stopped its patch stage, which ran beside the
+detailed route of s20 (runs/s19_s20_release_1_3.rst).
+
+(o) One uninterrupted ``make signoff SIGNOFF_ARGS=--record THREADS=8`` from a
+clean clone with an empty build folder. Its netlist, placed and tree
+databases are byte-identical to those of s19, and its stages printed the
+same figures up to the patch stage (runs/s19_s20_release_1_3.rst).
+
+(p) Sign-off's routing check, LVS trace and DRC deck found no violation.
+The router's own report after the patch stage lists 14 markers, which
+these checks did not confirm (runs/s19_s20_release_1_3.rst).
+
+(q) The patch stage on the swap stage's database of s20 with the buffer
+beside the chain head's scan input, in a folder of its own; stopped in its
+second route attempt after the same DRT-1231 as s20
+(runs/s19_s20_release_1_3.rst).

@@ -7,18 +7,21 @@ returns spread over a 7 by 15 pixel window, subtracts it from the returns near
 the seed's range and marks the residues under a threshold as bloom, clearing
 their intensity. It is one flat block in ASAP7 with 24 SRAM macros, built
 from SystemVerilog RTL with ORFS synthesis and the project's own Tcl stages.
-Release 1.2, on main, gates each of the 40 macro clock pins by its port
-enable to recover power.
+Release 1.3, on main, is release 1.2 (each of the 40 macro clock pins
+gated by its port enable) with the reset crossings of the control
+handshakes repaired.
 
-![Routed release 1.2 layout, run s17](runs/s17_routed.png)
+![Routed release 1.3 layout, run s20](runs/s20_routed.png)
 
-Release 1.2 is **signed off**. One uninterrupted
+Release 1.3 is **not signed off**. One uninterrupted
 `make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean clone of commit
-e4a4d84 with an empty build folder (run s17) built it from RTL to GDS and
-views in 6,939 s. Sign-off gave SIGNOFF PASS for `bsu` with 28 checks
-passed, the power goal of at most 170 mW included (150.09 mW), and every
-own check passed (runs/s16_s17_release_1_2_make.rst). The same make of
-the commit before (eac4dbf, run s16) passed as well.
+6aebe8d with an empty build folder (run s20) built it from RTL to GDS and
+views, and sign-off gave SIGNOFF PASS for `bsu` with 28 checks passed, the
+power goal of at most 170 mW included (149.99 mW). Every own check passed
+but one: the four-state reset simulation of the synthesized netlist ran
+into its 1,200 s time-out (its bad input was then stopped), which stands in `signoff/pending`
+(runs/s19_s20_release_1_3.rst). Release 1.2 (commit e4a4d84, run s17)
+remains the signed-off release, without the handshake repair.
 
 ## Releases
 
@@ -30,37 +33,41 @@ landed branch.
 | 1.0 | c008fdf (RTL, constraints, flow), 98c828e (as landed) | the block as specified, rule 3 of section 3.4 of the specification as first written | SIGNOFF PASS in run s06, and again in runs s08 (e2627ce) and s12 (c239ead), figure for figure |
 | 1.1 | c239ead (ECO files in `eco/`, built and signed off in one make) | release 1.0 with marked returns leaving at zero intensity, made as an ECO on the release 1.0 layout | SIGNOFF PASS in run s13 (`bsu_eco1`, frozen table included), in the same make as s12 |
 | 1.2 | e4a4d84 | release 1.1's function, a new implementation from RTL with gated macro clocks, registered raw ring strobes and a flow without a full reroute or post-route clock splits | SIGNOFF PASS in run s17 (one make), power 150.09 mW; before it s15 (two makes) and s16 (one make, eac4dbf) |
+| 1.3 | 6aebe8d | release 1.2 with the handshake sink repaired: a request that the core has seen is kept until it is done, and the acknowledge falls only with the request, also through a core reset; laid out again from RTL | SIGNOFF PASS in run s20 (one make), power 149.99 mW; not signed off, since the four-state netlist simulation times out (pending) |
 
 Releases 1.0 and 1.1 build from a checkout of commit c239ead: its
 `make signoff` rebuilds release 1.0 from its frozen sources, signs it off
 as `bsu`, applies the release 1.1 ECO from `eco/` to that database and
-signs it off as `bsu_eco1`. Main holds release 1.2 under the level name
-`bsu`, with release 1.1's function folded into `rtl/`, `model/` and `tb/`.
-The specification (sections 4.6, 7.3 and 7.5) and the interface
-description say what changed; nothing changes at the ports.
+signs it off as `bsu_eco1`. Release 1.2 builds from a checkout of
+e4a4d84. Main holds release 1.3 under the level name `bsu`, with release
+1.1's function folded into `rtl/`, `model/` and `tb/`. Release 1.3 was laid
+out again from RTL, not made as an ECO, so no ECO script or patch belongs
+to it. Sections 5.2 and 6.2 to 6.4 of the specification and the ordering
+rules of the interface description give the handshakes' behaviour across
+resets.
 
 ## Targets and results
 
 Each target of the requirements is listed with the figure measured on the
-release 1.2 layout (run s17) and on release 1.1 (run s13). Slack is at SS
+release 1.3 layout (run s20) and on release 1.2 (run s17). Slack is at SS
 for setup and FF for hold, on parasitics extracted from the routed layout.
 
-| Target | Requirement | Release 1.2 (run s17) | Release 1.1 (run s13) |
+| Target | Requirement | Release 1.3 (run s20) | Release 1.2 (run s17) |
 |---|---|---|---|
-| Core clock | 813.8 ps at SS | WNS +10.73 ps in func, +222.68 ps in shift | +10.52 ps, +114.30 ps |
-| Hold at FF | no violation | +4.38 ps | +1.71 ps |
-| Power (own goal) | at most 170 mW in the workload | 150.09 mW (expected 150.8 mW) | 228.35 mW |
+| Core clock | 813.8 ps at SS | WNS +12.33 ps in func, +206.22 ps in shift | +10.73 ps, +222.68 ps |
+| Hold at FF | no violation | +5.00 ps | +4.38 ps |
+| Power (own goal) | at most 170 mW in the workload | 149.99 mW | 150.09 mW |
 | Throughput | 32 cycles per pixel, every return a seed | 32 | 32 |
 | Update latency | at most 10 cycles, kernel read to bank write | 10 (8 and 16 lanes) | 10 |
 | Accumulate | one cycle from registered read data | met at SS | met at SS |
-| Cells | about 51,000, by `LANES` 8 to 16 | 54,223 at 8 lanes after synthesis, 51,104 logic cells | 54,162 and 51,062 |
-| Outline | 3:2 at 52% starting utilization | 247.86 x 165.24 um die, 51.9% at the floorplan, 56.3% routed | same die, 56.4% routed |
+| Cells | about 51,000, by `LANES` 8 to 16 | 54,237 at 8 lanes after synthesis, 51,121 logic cells | 54,223 and 51,104 |
+| Outline | 3:2 at 52% starting utilization | 247.86 x 165.24 um die, 51.9% at the floorplan, 56.3% routed | same die, 56.3% routed |
 | Pin sides | pixels west and east, ring north | pass | pass |
-| SLVT share | at most 35% of cells | 25.6% | 25.0% |
-| Clock insertion delay | at most 350 ps to every flop and macro pin | at most 313.9 ps to flops, 291.6 ps to the 40 gated macro pins | 334.5 ps and 305.4 ps |
-| Clock pin slew | 60 ps at TT (sign-off) | 41.4 ps, met at the tree stage | 38.1 ps after post-route splits |
+| SLVT share | at most 35% of cells | 26.2% | 25.6% |
+| Clock insertion delay | at most 350 ps to every flop and macro pin | at most 315.2 ps to flops, 291.6 ps to the 40 gated macro pins | 313.9 ps and 291.6 ps |
+| Clock pin slew | 60 ps at TT (sign-off) | 35.4 ps, met at the tree stage | 41.4 ps |
 | Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | same |
-| Static IR drop | under 2.5% per rail | 1.02% VDD, 1.42% VSS at 150.09 mW | 1.86%, 1.97% at 228.35 mW |
+| Static IR drop | under 2.5% per rail | 1.24% VDD, 1.15% VSS at 149.99 mW | 1.02%, 1.42% at 150.09 mW |
 | Port budgets | 330 ps in, 410 ps out, 4.5 ns ring | met in both modes | met |
 | Bus plan | agrees with the routed database | all 8 buses pass | all 8 buses |
 | Scan | full scan, clock gating | 16 chains shift in simulation; 327 register gates on `scan_en`, 40 macro gates tied shut | 16 chains |
@@ -87,8 +94,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the sign-off checks `lock`, `design`, `bench` (with the raw ring
-bench beside the locked one), `coverage` and `mutants`, the four-state reset
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
+`mutants` (the last two also run the raw ring bench and the crossing bench
+beside the locked one), the four-state reset
 simulation and its bad input, the test that the macro clock gates stay shut
 in reset and in scan shift and its bad input, then the flow through placement with its
 constraint checks, the floorplan and scan check, each check on a damaged
@@ -99,12 +107,13 @@ copy, and `signoff run --early` on the placed database. Other targets:
 | `make signoff` | the block to GDS and every view, its whole sign-off run (faults and the power goal included) and the own checks below |
 | `make place` | synthesis, floorplan, grid, scan and placement into build/flow |
 | `make -C flow gds views handoff` | clock tree, global and detailed routing, threshold swaps, hold patch, fill, GDS, views and the hand-off check |
-| `make own-checks` | floorplan and scan check, target report (with the gate enable slack), bus plan, the hand-off check's bad input, scan shift, four-state (RTL and netlist) and latency benches, each with its bad input |
+| `make own-checks` | floorplan and scan check, target report (with the gate enable slack), bus plan, the hand-off check's bad input, scan shift, four-state (RTL and netlist), latency and crossing benches, each with its bad input |
 | `make gate-activity` | edges at every gated macro clock pin in the workload window of the RTL bench, with the clock power that they draw |
 | `make bus-plan-doc BUS_RUN=name` | the bus plan datasheet, doc/bus_plan.rst, from the routed database |
 | `make routed-image` | the routed layout as a small picture (build/flow/final_small.png) for a run record |
 | `make integration-figures` | the pin, clock, port, slack and power figures of the integration notes, from the final database and the sign-off report |
 | `make lanes` | the bench at 8 and 16 lanes, outside sign-off |
+| `make crossing` | the crossing bench (ring resets against a kernel write, core resets against a snapshot) at 8 and 16 lanes; `make crossing-bad` requires it to fail with the unmended handshake sink |
 | `make latency` | the latency bench at 8 and 16 lanes |
 
 `scripts/power_summary.py` prints the sign-off power by class, by macro
@@ -145,22 +154,30 @@ resets, scan and power data.
 | doc/ | specification, interface, design review, integration notes, bus plan |
 | rtl/ | the RTL, one module per file |
 | model/ | reference model |
-| tb/ | top-level, latency, scan shift and four-state testbenches (locked), the raw ring bench, the gate hold bench, the workload edge monitor |
+| tb/ | top-level, latency, scan shift and four-state testbenches (locked), the raw ring bench, the crossing bench, the gate hold bench, the workload edge monitor |
 | sim/ | behavioural models of the three macros and the clock gate, for simulation |
-| tests/cases/ | kernel tables and their generator, fault patches of the clock gates, faulty constraints, plans and fault lists for the checks' bad inputs |
+| tests/cases/ | kernel tables and their generator, fault patches of the clock gates and the handshake sink, faulty constraints, plans and fault lists for the checks' bad inputs |
 | constraints/ | SDC by mode |
 | flow/ | ORFS synthesis settings and the Tcl stages |
-| scripts/ | floorplan, flow, target, bus plan, scan, four-state and gate activity checks, power summary |
+| scripts/ | floorplan, flow, target, bus plan, scan, four-state and gate activity checks, crossing bench runner, power summary |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table, run records and layout pictures |
 
 ## Open items
 
-Nothing stands in a pending list. These known weaknesses remain:
+`signoff/pending` holds one own check, the four-state reset simulation of
+the synthesized netlist of release 1.3 (see the release paragraph). These
+known weaknesses remain:
 
-- The hold margin at FF is +4.38 ps (run s17), under the 5 ps that the
-  swap stage aims at, on one path that no flavor change improves. The
-  patch stage adds buffers only below zero.
+- After the swaps of run s20 one hold path, from the `scan_in[0]` port to
+  the head of chain 0, stayed at -2.62 ps, and the patch stage buffered
+  it. The buffer was placed 44 um from the port pin, 19.7 um from where
+  the repair put it, in the raw ring's fence. The router needed a second
+  attempt (DRT-1231 on an untouched scan enable pin) and its own report
+  ended with 14 markers, 10 of them along that port wire, which
+  sign-off's routing check, its LVS trace and its DRC deck did not
+  confirm. Why the router reports them was not traced. Hold at FF is
+  +5.00 ps, the margin that the swap stage aims at.
 - Runs at 8 threads do not always repeat exactly. The tree stage's
   `optimize_mirroring` flips two cells either way from one session to the
   next (trial c19), from byte-identical placed databases. In s16 one such
@@ -176,9 +193,18 @@ Nothing stands in a pending list. These known weaknesses remain:
   draw as it did in releases 1.0 and 1.1 (as mutant 108). The same change planted as a fault
   (`tests/cases/write_enable_stuck.patch`) is caught by the edge count, and
   sign-off's `faults` check shows it.
-- Mutant 96 (the scheduler's `written_delay_q`) changes behaviour only after
-  a core reset of exactly one cycle, which the reset synchronizer and the
-  specification's minimum length rule out. It survives within the bars.
+- The crossing bench exposes a lost kernel write at 16 lanes only with the
+  10 ns request. A 20 ns request outlasts the 14 reads of a pixel at 16
+  lanes, so the unmended sink wrote those columns as well. The snapshot
+  hold assertions run in RTL simulation only, and the handshake timing
+  figures of the specification were measured in zero-delay simulation,
+  which never shows the late synchronizer edge.
+- A kernel write whose request a ring reset withdraws is lost if a core
+  reset also comes before the column is written, and STATUS then shows
+  the hand-over idle (interface description, ordering rules).
+- The commit and snapshot sinks finish a request in the cycle in which
+  they take it, so their taken flip-flops are never set. The two flops
+  are kept because the three handshakes share one sink module.
 - The test that the macro clock gates stay shut in reset and in scan shift
   (`make gate-hold`) runs on the RTL, where scan shift has no chains, so it
   shows the test-mode hold of every enable rather than a shifting netlist.
