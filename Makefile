@@ -43,7 +43,7 @@ crossing:
 crossing-bad:
 	mkdir -p build/crossing
 	! tclsh scripts/crossing_bench.tcl -build build/crossing/unmended \
-		-patch tests/cases/handshake_sink_unmended.patch > build/crossing/unmended.log
+		-patch tests/cases/handshake_unmended.patch > build/crossing/unmended.log
 	test $$(grep -c '^FAIL lanes' build/crossing/unmended.log) -eq 4
 	grep '^ *lanes  8 +test=kernel .* first: .*pixel output at edge' build/crossing/unmended.log
 	grep '^ *lanes 16 +test=kernel .* first: .*pixel output at edge' build/crossing/unmended.log

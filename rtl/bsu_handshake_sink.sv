@@ -12,7 +12,6 @@ module bsu_handshake_sink (
 );
 
     logic request_seen;
-    logic taken_q;
     logic acknowledge_q;
 
     // request from the other domain
@@ -21,16 +20,6 @@ module bsu_handshake_sink (
         .data_in  (request),
         .data_out (request_seen)
     );
-
-    // A seen request stays taken until it is done, because a ring reset can
-    // withdraw it before the core finds a cycle for it.
-    always_ff @(posedge clk) begin
-        if (reset || done) begin
-            taken_q <= 1'b0;
-        end else if (request_seen && !acknowledge_q) begin
-            taken_q <= 1'b1;
-        end
-    end
 
     // The acknowledge has no reset. A core reset that cleared it under a
     // request that is still high would answer that request a second time,
@@ -43,7 +32,7 @@ module bsu_handshake_sink (
         end
     end
 
-    assign active = ((request_seen && !acknowledge_q) || taken_q) && !reset;
+    assign active = request_seen && !acknowledge_q && !reset;
     assign acknowledge = acknowledge_q;
 
 endmodule

@@ -228,17 +228,25 @@ module bsu_scheduler #(
     // The request can stay high for two cycles after the write while the
     // acknowledge travels, so it is ignored for those two cycles. No write
     // is made in reset, because none could be acknowledged.
+    //
+    // A request that meets a kernel read is held until the first free
+    // cycle, because a ring reset can withdraw it in the meantime. The hold
+    // is cleared in every cycle without a read, so it never depends on its
+    // own write and leaves no unknown state behind a reset.
     logic write_issue;
+    logic write_held_q;
     logic written_q;
     logic written_delay_q;
 
-    assign write_issue = kernel_request & !reset & !read_issue & !written_q & !written_delay_q;
+    assign write_issue = (kernel_request | write_held_q) & !reset & !read_issue & !written_q & !written_delay_q;
 
     always_ff @(posedge clk) begin
         if (reset) begin
+            write_held_q <= 1'b0;
             written_q <= 1'b0;
             written_delay_q <= 1'b0;
         end else begin
+            write_held_q <= (kernel_request | write_held_q) & read_issue & !written_q & !written_delay_q;
             written_q <= write_issue;
             written_delay_q <= written_q;
         end
