@@ -64,8 +64,9 @@ synth place image check early:
 gate-activity:
 	tclsh scripts/gate_activity.tcl -build build/gate_activity -out build/gate_activity/table.txt
 
-# Every macro clock gate stays shut in reset and in scan shift, and a copy
-# with the bank write gates tied open must fail
+# Every macro clock gate stays shut in reset and in scan shift. A copy with
+# the bank write gates tied open must fail, and so must one whose bank 3
+# write valid register has no reset, at the resets entered mid-access.
 gate-hold:
 	mkdir -p build
 	tclsh scripts/gate_hold.tcl -build build/gate_hold | tee build/gate_hold.log
@@ -76,6 +77,10 @@ gate-hold-bad:
 		> build/gate_hold_bad.log
 	grep '^FAIL reset, ring in reset: [0-9]* edges .*bank0\.wclk' build/gate_hold_bad.log
 	grep '^FAIL shift, core running: ' build/gate_hold_bad.log
+	! tclsh scripts/gate_hold.tcl -build build/gate_hold_unreset -patch tests/cases/bank_write_valid_unreset.patch \
+		> build/gate_hold_unreset.log
+	grep '^FAIL reset at slot offset [0-9]*: 1 edges in [0-9]* cycles, bank3\.wclk 1$$' build/gate_hold_unreset.log
+	test $$(grep -c '^FAIL ' build/gate_hold_unreset.log) -eq $$(grep -c '^FAIL reset at slot offset .*bank3\.wclk 1$$' build/gate_hold_unreset.log)
 
 # ------------------------------------------------------------------
 # Own targets and bus plan of the routed design

@@ -12,6 +12,8 @@ module bsu_gate_hold_tb;
     localparam int      RESET_CYCLES  = 3000;
     localparam int      SHIFT_CYCLES  = 4000;
     localparam int      RESET_SETTLE  = 3;
+    localparam int      RESET_ENTRIES = 64;
+    localparam int      ENTRY_CYCLES  = 16;
     localparam realtime RING_PERIOD   = 10.0;
     localparam realtime RING_PHASE    = 3.7;
     localparam realtime WATCHDOG_NS   = 200_000.0;
@@ -415,6 +417,28 @@ module bsu_gate_hold_tb;
         wait_cycles(SHIFT_CYCLES);
         close_phase();
         set_shift(1'b0);
+
+        // A core reset entered at each offset of the pixel slot, twice, so
+        // that it meets every stage of the kernel, bank and raw ring
+        // accesses in flight.
+        ring_mode = RING_IDLE;
+        while (ring_words.size() > 0)
+            @(negedge ring_clk);
+        configure();
+        for (int entry = 0; entry < RESET_ENTRIES; entry++) begin
+            wait_status(ST_READY);
+            wait_cycles(4 * SPACING);
+            do
+                @(negedge clk);
+            while (slot != entry % SPACING);
+            rst_n = 1'b0;
+            wait_cycles(RESET_SETTLE);
+            open_phase($sformatf("reset at slot offset %0d", entry % SPACING));
+            wait_cycles(ENTRY_CYCLES);
+            close_phase();
+            rst_n = 1'b1;
+        end
+
         ring_mode = RING_PACKETS;
         wait_cycles(COLUMN_ROWS * SPACING);
 
