@@ -159,9 +159,9 @@ R7    Contributions 6 and 3 share class 0, so the weaker     minor     Section 3
 ====  =====================================================  ========  ==========================================================  ===================================
 
 Sign-off simulates its mutants without assertions, so the edge count of R4
-cannot catch a mutant. The bank write enable stuck at 1 (mutant 107, 108 before, a
-survivor since release 1.0) is therefore also planted as a fault, and the
-edge count stops the workload run on it.
+cannot catch a mutant. The bank write enable stuck at 1 (mutant 106 of the
+release 1.4 draw, a survivor since release 1.0) is therefore also planted
+as a fault, and the edge count stops the workload run on it.
 
 7 Reset crossings of the handshakes
 ===================================
@@ -172,8 +172,8 @@ release 1.2 after its sign-off. They and their fixes are listed below.
 ====  =====================================================  ========  ==========================================================  ===================================
 ID    Failing case                                           Severity  Fix                                                         Covered by
 ====  =====================================================  ========  ==========================================================  ===================================
-H1    A ring reset clears a kernel request one or two ring   serious   The core keeps a request that it has seen until it has      ``bsu_crossing_tb`` ``kernel``,
-      cycles after it rises, while seed reads hold the                 acted on it (section 6.2)                                   ``make crossing`` at 8 and 16
+H1    A ring reset clears a kernel request one or two ring   serious   The scheduler holds a kernel request that meets a kernel    ``bsu_crossing_tb`` ``kernel``,
+      cycles after it rises, while seed reads hold the                 read until the first cycle without one (section 6.2)        ``make crossing`` at 8 and 16
       kernel store. The core forgets the request, the                                                                              lanes, run s20
       column is never written and STATUS shows the
       hand-over idle

@@ -410,9 +410,10 @@ its request is still high.
 
 A ring reset alone returns the ring registers to their defaults, drives
 ``ring_out_valid`` low, and clears only the request side of each handshake.
-The hand-over and staging registers have no reset, and the core keeps every
-request that it has seen until it has acted on it, so a request that the
-core has already seen completes with stable data. The core keeps running on
+The hand-over and staging registers have no reset, and the core acts on
+every request that it has seen even if the request falls first (section
+6.2), so a request that the core has already seen completes with stable
+data. The core keeps running on
 its last committed configuration. After its reset ends, the ring node waits
 for an idle ring cycle before it forwards or decodes a word.
 
@@ -498,8 +499,9 @@ ring.
 
 The core takes a request at the third ``clk`` edge after the ``ring_clk``
 edge that raises it, or at the fourth when the first synchronizer flip-flop
-resolves late. It keeps a request that it has taken until it has acted on
-it, even if the request falls first. The ring drops its request when it sees
+resolves late. It acts on a commit or snapshot at the edge that takes it. A
+kernel write that meets a kernel read is held until the first cycle without
+one, even if the request falls first. The ring drops its request when it sees
 the acknowledge, and the core drops the acknowledge when it sees the request
 fall, and at no other time. A hand-over is idle when both its request and
 its synchronized acknowledge are low. A commit or kernel

@@ -169,7 +169,7 @@ max    = 170
 # Each macro wrapper counts the edges at its gated clock pins against its
 # port operations. A gate held open changes no output, so only that count
 # can fail it. Sign-off simulates its mutants without assertions, so the
-# second fault plants the bank write enable stuck at 1 that its mutant 107
+# second fault plants the bank write enable stuck at 1 that its mutant 106
 # leaves alive.
 [[fault]]
 patch = "tests/cases/clock_gate_open.patch"

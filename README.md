@@ -187,12 +187,21 @@ known weaknesses remain:
   slew limit on one prediction gather pin by 1.7 ps, since no stage after
   global route repairs slew. The call is back in the flow.
 - Sign-off simulates its mutants without assertions, so the edge counts in
-  the macro wrappers cannot catch a mutant. Mutant 107 (a bank write enable
-  stuck at one, which rewrites the word that the write register already
-  holds and keeps that bank's write clock running) survives the sign-off
-  draw as it did in releases 1.0 and 1.1 (as mutant 108). The same change planted as a fault
-  (`tests/cases/write_enable_stuck.patch`) is caught by the edge count, and
-  sign-off's `faults` check shows it.
+  the macro wrappers cannot catch a mutant. Two mutants of the control draw
+  survive, and each changes only a macro clock pin:
+  - Mutant 106, a bank write enable stuck at one, rewrites the word that
+    the write register already holds and keeps that bank's write clock
+    running. It has survived every draw since release 1.0 (as 107 and
+    108). The same change planted as a fault
+    (`tests/cases/write_enable_stuck.patch`) is caught by the edge count,
+    and sign-off's `faults` check shows it. The gate hold bench also fails
+    on it, since the gate then runs in reset.
+  - Mutant 110, bank 3's write valid register without its reset, clocks
+    the bank's write port once more inside a core reset that meets an
+    update, and the sweep after the reset clears the word. The gate hold
+    bench enters a core reset at every slot offset for it, and fails on the
+    same change planted by `tests/cases/bank_write_valid_unreset.patch`
+    (`make gate-hold-bad`).
 - The crossing bench exposes a lost kernel write at 16 lanes only with the
   10 ns request. A 20 ns request outlasts the 14 reads of a pixel at 16
   lanes, so the unmended sink wrote those columns as well. The snapshot
@@ -202,14 +211,12 @@ known weaknesses remain:
 - A kernel write whose request a ring reset withdraws is lost if a core
   reset also comes before the column is written, and STATUS then shows
   the hand-over idle (interface description, ordering rules).
-- The commit and snapshot sinks finish a request in the cycle in which
-  they take it, so their taken flip-flops are never set. The two flops
-  are kept because the three handshakes share one sink module.
 - The test that the macro clock gates stay shut in reset and in scan shift
   (`make gate-hold`) runs on the RTL, where scan shift has no chains, so it
   shows the test-mode hold of every enable rather than a shifting netlist.
   It counts from the third edge after `rst_n` falls, when the internal
-  reset is applied, and enters each phase at one place in the pixel slot.
+  reset is applied. It enters 64 core resets in traffic, two at each
+  offset of the pixel slot, and its other phases at one place in the slot.
 - The tree stage splits clock nets whose sinks read over 40 ps at SS on
   estimated wires. A split can give a macro clock gate a driver of its own
   with a long input wire (kernel macro 1 in run c17, 345 ps), and the
