@@ -148,16 +148,41 @@ set setup_margin 10.0
 set port_margin  [expr {$setup_margin + $port_offset}]
 set frozen       [dict create]
 
+# Macro clock gate enables under 100 ps of setup slack at SS break the
+# floorplan rule for gate enables (specification, section 4.6), so their
+# paths take the same swaps below 100 ps plus the setup margin.
+set gate_margin [expr {100.0 + $setup_margin}]
+set gate_pins   {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || $net eq "NULL"} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                lappend gate_pins [get_pins "[[$driver getInst] getName]/ENA"]
+            }
+        }
+    }
+}
+puts "Macro clock gate enables: [llength $gate_pins]"
+
 # The cells of every path under the margin. A search frees the paths of
 # the one before it, so each result is read at once.
 proc setup_cells {} {
-    global setup_margin port_margin
+    global setup_margin port_margin gate_margin gate_pins
     set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $setup_margin]
     set cell_lists [lmap path $paths {path_cells $path}]
     foreach ports [list [list -from [all_inputs]] [list -to [all_outputs]]] {
         set paths [find_timing_paths {*}$ports -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $port_margin]
         lappend cell_lists {*}[lmap path $paths {path_cells $path}]
     }
+    set paths [find_timing_paths -to $gate_pins -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $gate_margin]
+    lappend cell_lists {*}[lmap path $paths {path_cells $path}]
     return $cell_lists
 }
 
@@ -221,6 +246,18 @@ proc pin_slack {pin kind} {
     return $value
 }
 
+proc gate_slack {} {
+    global gate_pins
+    set worst 1e9
+    foreach pin $gate_pins {
+        set worst [expr {min($worst, [pin_slack $pin max])}]
+    }
+    return $worst
+}
+
+set gate_floor [expr {min($gate_margin, [gate_slack])}]
+puts [format "Gate enable slack after the setup rounds: %.2f ps" [gate_slack]]
+
 proc port_slack {} {
     set worst 1e9
     foreach ports [list [list -from [all_inputs]] [list -to [all_outputs]]] {
@@ -234,8 +271,11 @@ proc port_slack {} {
 # The port search takes seconds, so it runs only where the two reference
 # registers differ by more than 1 ps.
 proc setup_ok {} {
-    global port_offset setup_floor
+    global port_offset setup_floor gate_floor
     if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_floor} {
+        return 0
+    }
+    if {[gate_slack] < $gate_floor} {
         return 0
     }
     if {$port_offset > 1.0} {
@@ -304,5 +344,6 @@ dict for {inst flavor} $original {
 }
 puts "Cells swapped: $changed (to L [dict get $count L], to R [dict get $count R], to SL [dict get $count SL])"
 report_slack "after the swaps"
+puts [format "Gate enable slack after the swaps: %.2f ps" [gate_slack]]
 
 save_stage trim
