@@ -174,12 +174,12 @@ ID    Failing case                                           Severity  Fix      
 ====  =====================================================  ========  ==========================================================  ===================================
 H1    A ring reset clears a kernel request one or two ring   serious   The scheduler holds a kernel request that meets a kernel    ``bsu_crossing_tb`` ``kernel``,
       cycles after it rises, while seed reads hold the                 read until the first cycle without one (section 6.2)        ``make crossing`` at 8 and 16
-      kernel store. The core forgets the request, the                                                                              lanes, run s20
+      kernel store. The core forgets the request, the                                                                              lanes, run s22
       column is never written and STATUS shows the
       hand-over idle
 H2    A core reset 13 to 17 ns after the ring samples a      minor     The core's acknowledge has no reset and falls only when     ``bsu_crossing_tb`` ``snapshot``
       snapshot acknowledge clears it under a request that              the core sees the request low. An assertion in the core     with the assertion,
       is still high. The core captures the cleared                     checks that the snapshot register is held from each         ``make crossing`` at 8 and 16
-      counters again near the edge at which the ring                   acknowledge until the request falls                         lanes, run s20
+      counters again near the edge at which the ring                   acknowledge until the request falls                         lanes, run s22
       copies the snapshot
 ====  =====================================================  ========  ==========================================================  ===================================

@@ -15,13 +15,13 @@ point-cloud packer across a channel on its east edge. Its function, ports and
 registers are given in the specification (Lusaka-BSU Retroreflector Bloom
 Suppressor) and the interface description (BSU Interface).
 
-The views are built by the flow from the routed database. Release 1.3
-(run s20) has the pin names, pin sides and outline of releases 1.0 to 1.2,
+The views are built by the flow from the routed database. Release 1.4
+(run s22) has the pin names, pin sides and outline of releases 1.0 to 1.3,
 with gated macro clocks (specification, section 7.5). The pin script
 places some pins by the placed logic, so pins of the east and south edges
-lie elsewhere along their edge than in release 1.2 (run s17), and the LEF
-of release 1.3 is the one to use. The figures of this datasheet were read
-from the final database and the sign-off report of run s20 by
+lie elsewhere along their edge than in release 1.3 (run s20), and the LEF
+of release 1.4 is the one to use. The figures of this datasheet were read
+from the final database and the sign-off report of run s22 by
 ``make integration-figures``.
 
 1.1 Views
@@ -59,18 +59,18 @@ and the core is inset by 1.08 um on every side. The block is placed
 unrotated, so that the pixel input pins face the peak detector.
 
 The signal pins are listed below by edge, with their span along the edge in
-um from the south-west corner (run s20). Exact positions are in ``bsu.lef``
+um from the south-west corner (run s22). Exact positions are in ``bsu.lef``
 and ``final.def``.
 
 =====  =======================================================  =====  ================
 Edge   Ports                                                    Layer  Span (um)
 =====  =======================================================  =====  ================
 west   ``pix_in_*``                                             M4     y 90.92-106.48
-east   ``pix_out_*``                                            M4     y 4.91-81.71
+east   ``pix_out_*``                                            M4     y 4.91-82.09
 north  ``ring_in_*``, ``ring_out_*``                            M5     x 27.76-50.80
 north  ``ring_clk``, ``ring_rst_n``, ``rst_n``                  M5     x 77.10-77.48
 north  ``clk``                                                  M5     x 113.05
-south  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``    M5     x 16.24-219.37
+south  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``    M5     x 15.66-217.84
 =====  =======================================================  =====  ================
 
 Every signal pin is 0.024 um wide and reaches 0.084 um in from the edge
@@ -126,34 +126,34 @@ scan chains 14-15   ``scan_out[15:14]``     ring_clk  out  4,500       0
 4.2 Mean clock arrival
 ----------------------
 
-The mean arrival of each clock at its registers in run s20 is listed below,
+The mean arrival of each clock at its registers in run s22 is listed below,
 midway between the early and late arrival of each register's clock pin.
 
 ==========  ==========  ==========  ==========
 Clock       SS (ps)     TT (ps)     FF (ps)
 ==========  ==========  ==========  ==========
-clk         253.7       193.6       162.9
-ring_clk    153.4       115.5       96.4
+clk         243.8       186.0       156.6
+ring_clk    153.6       115.9       96.8
 ==========  ==========  ==========  ==========
 
 In the SDC files an input delay is the budget plus the mean arrival, and an
 output delay is the budget less the mean arrival. Maximum delays use the SS
 mean, since setup is signed off at SS, and minimum delays the FF mean, since
-hold is signed off at FF. The resulting figures of run s20, the same in both
+hold is signed off at FF. The resulting figures of run s22, the same in both
 modes, are listed below. For a check at another corner they must be formed
 again from that corner's mean.
 
 ===================  ==========  ==========
 Ports                Max (ps)    Min (ps)
 ===================  ==========  ==========
-``pix_in_*``         583.7       162.9
-``pix_out_*``        156.3       -162.9
-``ring_in_*``        4,653.4     96.4
-``ring_out_*``       4,346.6     -96.4
-``scan_in[13:0]``    653.7       162.9
-``scan_out[13:0]``   146.3       -162.9
-``scan_in[15:14]``   4,653.4     96.4
-``scan_out[15:14]``  4,346.6     -96.4
+``pix_in_*``         573.8       156.6
+``pix_out_*``        166.2       -156.6
+``ring_in_*``        4,653.6     96.8
+``ring_out_*``       4,346.4     -96.8
+``scan_in[13:0]``    643.8       156.6
+``scan_out[13:0]``   156.2       -156.6
+``scan_in[15:14]``   4,653.6     96.8
+``scan_out[15:14]``  4,346.4     -96.8
 ===================  ==========  ==========
 
 4.3 Insertion delay to the port registers
@@ -161,29 +161,29 @@ Ports                Max (ps)    Min (ps)
 
 The neighbouring blocks balance their port registers against the mean
 arrival of section 4.2. The spread of the BSU's own port registers around
-it, midway between early and late arrival, is listed below for run s20.
+it, midway between early and late arrival, is listed below for run s22.
 
 ===================  =========  ======================  ======================
 Interface            Registers  SS min-max (ps)         FF min-max (ps)
 ===================  =========  ======================  ======================
-``pix_in_*``         136        244.4-274.3             158.0-174.7
-``pix_out_*``        82         234.4-262.8             147.9-167.4
-``ring_in_*``        872        144.4-162.4             88.5-104.0
-``ring_out_*``       17         151.1-157.0             94.1-99.7
-``scan_in[13:0]``    14         227.2-266.6             146.0-170.8
-``scan_out[13:0]``   14         227.0-258.3             145.8-166.8
-``scan_in[15:14]``   2          146.1-146.5             91.6-91.8
-``scan_out[15:14]``  2          147.1-156.1             92.4-97.8
+``pix_in_*``         136        243.6-255.2             155.9-164.0
+``pix_out_*``        82         225.7-254.0             146.7-162.2
+``ring_in_*``        872        143.6-159.2             89.2-101.1
+``ring_out_*``       17         153.1-156.3             95.8-98.9
+``scan_in[13:0]``    14         215.2-259.8             138.4-166.0
+``scan_out[13:0]``   14         216.0-248.3             139.1-159.1
+``scan_in[15:14]``   2          146.7-148.0             92.1-92.7
+``scan_out[15:14]``  2          144.5-149.8             90.4-94.2
 ===================  =========  ======================  ======================
 
 The pixel input registers include the counters and gates that
 ``pix_in_valid`` and ``pix_in_col_start`` reach, and the ring input
 registers include the configuration registers that ``ring_in_data`` loads.
-Every port register lies within 26.7 ps of its clock's mean, the widest
+Every port register lies within 28.7 ps of its clock's mean, the widest
 spread being at SS, where sign-off allows 40.7 ps. The scan ports reach
 the first and last flip-flops of their chains, which lie across the whole
 block, so their spread is wider than that of the pixel ports. The latest
-arrival at SS is 315.2 ps at a flip-flop and 291.6 ps at a gated macro
+arrival at SS is 315.7 ps at a flip-flop and 272.1 ps at a gated macro
 clock pin, against the specification's limit of 350 ps.
 The timing models carry the insertion delay of each clock as its clock tree
 path.
@@ -191,7 +191,7 @@ path.
 4.4 Slack at the ports
 ----------------------
 
-The worst slack of each interface in run s20 is listed below, from the
+The worst slack of each interface in run s22 is listed below, from the
 sign-off constraints and from the hand-off SDC files, each timed on
 ``final.v`` and ``final.spef`` one corner at a time. Setup is at SS and
 hold at FF, in functional mode.
@@ -199,25 +199,25 @@ hold at FF, in functional mode.
 ===================  ================  ================  ================  ================
 Interface            Setup, sign-off   Setup, hand-off   Hold, sign-off    Hold, hand-off
 ===================  ================  ================  ================  ================
-``pix_in_*``         35.5 ps           55.3 ps           5.1 ps            16.8 ps
-``pix_out_*``        60.5 ps           40.7 ps           55.7 ps           43.9 ps
-``ring_in_*``        4,535.9 ps        4,547.9 ps        7.6 ps            14.7 ps
-``ring_out_*``       5,282.7 ps        5,270.7 ps        55.3 ps           48.2 ps
-``scan_in[13:0]``    189.8 ps          209.6 ps          6.6 ps            18.3 ps
-``scan_out[13:0]``   138.3 ps          118.5 ps          46.1 ps           34.3 ps
-``scan_in[15:14]``   5,289.3 ps        5,301.4 ps        5.5 ps            12.6 ps
-``scan_out[15:14]``  5,217.7 ps        5,205.7 ps        85.1 ps           78.0 ps
+``pix_in_*``         27.8 ps           47.2 ps           5.6 ps            16.9 ps
+``pix_out_*``        41.3 ps           21.9 ps           55.3 ps           44.0 ps
+``ring_in_*``        4,483.3 ps        4,495.2 ps        6.0 ps            13.0 ps
+``ring_out_*``       5,286.6 ps        5,274.7 ps        54.5 ps           47.5 ps
+``scan_in[13:0]``    183.9 ps          203.3 ps          14.3 ps           25.6 ps
+``scan_out[13:0]``   142.6 ps          123.2 ps          50.8 ps           39.5 ps
+``scan_in[15:14]``   5,309.6 ps        5,321.5 ps        7.5 ps            14.5 ps
+``scan_out[15:14]``  5,251.2 ps        5,239.2 ps        52.9 ps           45.9 ps
 ===================  ================  ================  ================  ================
 
 The two differ by a fixed amount for each clock and corner. The sign-off
 constraints name the register nearest the mean as a reference pin, and the
 timer counts a maximum budget from that register's late arrival and a
-minimum budget from its early arrival. At SS the late arrival lies 19.8 ps
-after the clk mean (12.1 ps for ``ring_clk``), and at FF the early arrival
-11.8 ps before it (7.1 ps for ``ring_clk``). The hand-off numbers count
+minimum budget from its early arrival. At SS the late arrival lies 19.4 ps
+after the clk mean (12.0 ps for ``ring_clk``), and at FF the early arrival
+11.3 ps before it (7.0 ps for ``ring_clk``). The hand-off numbers count
 from the mean itself, so inputs show those amounts more slack and outputs
-less. The worst slack of the whole block is the same in both: +12.33 ps
-setup and +5.00 ps hold in functional mode, +206.22 ps setup and +5.00 ps
+less. The worst slack of the whole block is the same in both: +10.04 ps
+setup and +5.02 ps hold in functional mode, +195.20 ps setup and +5.02 ps
 hold in shift mode.
 
 4.5 Exceptions
@@ -314,25 +314,25 @@ off, so shifting never changes a table or a prediction. Only the func and
 shift modes are timed.
 
 Chains 0 to 13 run on ``clk`` and chains 14 and 15 on ``ring_clk``
-(specification, section 5.4). The chains of run s20 are listed below as
+(specification, section 5.4). The chains of run s22 are listed below as
 traced and shifted in the scan shift simulation of its final netlist. An
 inverting chain delivers the complement of the bit shifted in.
 
 ===================  ==========  ============  ===========
 Chains               Clock       Length        Parity
 ===================  ==========  ============  ===========
-0, 4, 9              clk         781           inverting
-1 to 3, 5 to 8,      clk         782           true
-10 to 13
+0, 2, 5, 8, 11       clk         781           inverting
+1, 3, 4, 6, 7, 9,    clk         782           true
+10, 12, 13
 14, 15               ring_clk    606           true
 ===================  ==========  ============  ===========
 
-A full load of run s20 takes 782 shift cycles, 7.8 us at 100 MHz.
+A full load of run s22 takes 782 shift cycles, 7.8 us at 100 MHz.
 
 7 Power
 =======
 
-The supply pins are straps on the two top layers, listed below for run s20.
+The supply pins are straps on the two top layers, listed below for run s22.
 Both nets alternate on each layer, 3.2 um apart.
 
 =====  =====  ==========  ======  ==========  ==========  ==============
@@ -356,11 +356,11 @@ the figures below and must fit in the rest of the SoC budget.
 =====  ==============  ==============  ==============
 Rail   Drop            Share used      Limit
 =====  ==============  ==============  ==============
-VDD    8.67 mV, 1.24%  50%             2.5%
-VSS    8.03 mV, 1.15%  46%             2.5%
+VDD    8.70 mV, 1.24%  50%             2.5%
+VSS    9.23 mV, 1.32%  53%             2.5%
 =====  ==============  ==============  ==============
 
-The drops of run s20 (release 1.3) are at 0.7 V and 149.99 mW, the
+The drops of run s22 (release 1.4) are at 0.7 V and 149.98 mW, the
 workload's power with 3 mW added for each prediction bank, 2 mW for each
 kernel macro and 1 mW for each raw ring macro. Of that power, 118.29 mW is
 drawn by the macros, 58.29 mW of it by their Liberty models, and most of
@@ -393,7 +393,7 @@ The SRAM macros have a typical Liberty view only, which serves SS and FF
 with a 10% derate. The following figures rest on it and are estimates:
 
 - every setup and hold figure of a path that starts or ends at a macro
-- the power of 149.99 mW and with it the static drops of section 7
+- the power of 149.98 mW and with it the static drops of section 7
 - the insertion delay to the macro clock pins
 
 No port path passes through a macro, so the port budgets, the insertion

@@ -114,6 +114,12 @@ d13    6aebe8d       8       detail route   -20.56   -241.96    -6.18     0     
 t12    6aebe8d       8       trim           +12.33   0          -2.62     0      0            -
 s20    6aebe8d (o)   8       sign-off       +12.33   0          +5.00     0      0 (p)        9,633 / 22,554
 t13    6aebe8d (q)   4       patch          -        -          -         -      -            -
+g16    a53eb62       8       global route   +5.12    0          +4.97     0      -            -
+d14    a53eb62       8       detail route   -9.15    -19.54     -0.50     0      0            -
+t14    a53eb62       8       trim           +10.04   0          +5.02     0      0            -
+s21    a53eb62 (r)   8       sign-off       +10.04   0          +5.02     0      0            9,610 / 22,531
+t15    4a6f0fc       8       trim           +10.04   0          +5.02     0      0            -
+s22    4a6f0fc (s)   8       sign-off       +10.04   0          +5.02     0      0            9,610 / 22,531
 =====  ============  ======  =============  =======  =========  ========  =====  ===========  ===============================
 
 Each run has a record in this folder, named after the run.
@@ -184,3 +190,13 @@ these checks did not confirm (runs/s19_s20_release_1_3.rst).
 beside the chain head's scan input, in a folder of its own; stopped in its
 second route attempt after the same DRT-1231 as s20
 (runs/s19_s20_release_1_3.rst).
+
+(r) One uninterrupted ``make signoff THREADS=8`` from a clean clone with an
+empty build folder, started without ``SIGNOFF_ARGS=--record``, so its
+sign-off failed ``record`` against the figures of s20. A second sign-off
+run with ``--record`` on the same build passed. The target report failed
+the gate enable rule at 98.4 ps (runs/s21_s22_release_1_4.rst).
+
+(s) ``make signoff SIGNOFF_ARGS=--record THREADS=8`` in the clone of s21,
+pulled to 4a6f0fc; it redid the swap stage and every later one
+(runs/s21_s22_release_1_4.rst).

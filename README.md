@@ -7,21 +7,24 @@ returns spread over a 7 by 15 pixel window, subtracts it from the returns near
 the seed's range and marks the residues under a threshold as bloom, clearing
 their intensity. It is one flat block in ASAP7 with 24 SRAM macros, built
 from SystemVerilog RTL with ORFS synthesis and the project's own Tcl stages.
-Release 1.3, on main, is release 1.2 (each of the 40 macro clock pins
+Release 1.4, on main, is release 1.2 (each of the 40 macro clock pins
 gated by its port enable) with the reset crossings of the control
 handshakes repaired.
 
-![Routed release 1.3 layout, run s20](runs/s20_routed.png)
+![Routed release 1.4 layout, run s21](runs/s21_routed.png)
 
-Release 1.3 is **not signed off**. One uninterrupted
-`make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean clone of commit
-6aebe8d with an empty build folder (run s20) built it from RTL to GDS and
-views, and sign-off gave SIGNOFF PASS for `bsu` with 28 checks passed, the
-power goal of at most 170 mW included (149.99 mW). Every own check passed
-but one: the four-state reset simulation of the synthesized netlist ran
-into its 1,200 s time-out (its bad input was then stopped), which stands in `signoff/pending`
-(runs/s19_s20_release_1_3.rst). Release 1.2 (commit e4a4d84, run s17)
-remains the signed-off release, without the handshake repair.
+Release 1.4 is signed off in run s22. Run s21, one `make signoff
+THREADS=8` from a clean clone of commit a53eb62 with an empty build
+folder, built it from RTL to GDS and views. Its target report failed the
+gate enable rule by 1.6 ps. Run s22, `make signoff SIGNOFF_ARGS=--record
+THREADS=8` in the same clone pulled to 4a6f0fc, which changes only the
+threshold swap stage, redid that stage and every later one, and sign-off
+gave SIGNOFF PASS for `bsu` with 28 checks passed, the power goal of at
+most 170 mW included (149.98 mW). Every own check passed, the four-state
+reset simulation of the synthesized netlist included
+(runs/s21_s22_release_1_4.rst). The stages up to detailed routing were
+taken from s21, whose inputs 4a6f0fc does not change. One uninterrupted
+make of 4a6f0fc from a clean clone has not been run.
 
 ## Releases
 
@@ -34,40 +37,41 @@ landed branch.
 | 1.1 | c239ead (ECO files in `eco/`, built and signed off in one make) | release 1.0 with marked returns leaving at zero intensity, made as an ECO on the release 1.0 layout | SIGNOFF PASS in run s13 (`bsu_eco1`, frozen table included), in the same make as s12 |
 | 1.2 | e4a4d84 | release 1.1's function, a new implementation from RTL with gated macro clocks, registered raw ring strobes and a flow without a full reroute or post-route clock splits | SIGNOFF PASS in run s17 (one make), power 150.09 mW; before it s15 (two makes) and s16 (one make, eac4dbf) |
 | 1.3 | 6aebe8d | release 1.2 with the handshake sink repaired: a request that the core has seen is kept until it is done, and the acknowledge falls only with the request, also through a core reset; laid out again from RTL | SIGNOFF PASS in run s20 (one make), power 149.99 mW; not signed off, since the four-state netlist simulation times out (pending) |
+| 1.4 | 4a6f0fc (a53eb62 laid out) | release 1.3 with the kernel request held in the scheduler across kernel reads instead of in the handshake sink, and gate enable paths in the threshold swaps; laid out again from RTL | SIGNOFF PASS in run s22 (a make on the build of s21 from trim on), power 149.98 mW, every own check passed |
 
 Releases 1.0 and 1.1 build from a checkout of commit c239ead: its
 `make signoff` rebuilds release 1.0 from its frozen sources, signs it off
 as `bsu`, applies the release 1.1 ECO from `eco/` to that database and
 signs it off as `bsu_eco1`. Release 1.2 builds from a checkout of
-e4a4d84. Main holds release 1.3 under the level name `bsu`, with release
-1.1's function folded into `rtl/`, `model/` and `tb/`. Release 1.3 was laid
-out again from RTL, not made as an ECO, so no ECO script or patch belongs
-to it. Sections 5.2 and 6.2 to 6.4 of the specification and the ordering
-rules of the interface description give the handshakes' behaviour across
-resets.
+e4a4d84, and release 1.3 from a checkout of 6aebe8d. Main holds release
+1.4 under the level name `bsu`, with release 1.1's function folded into
+`rtl/`, `model/` and `tb/`. Releases 1.3 and 1.4 were laid out again from
+RTL, not made as ECOs, so no ECO script or patch belongs to them.
+Sections 5.2 and 6.2 to 6.4 of the specification and the ordering rules of
+the interface description give the handshakes' behaviour across resets.
 
 ## Targets and results
 
 Each target of the requirements is listed with the figure measured on the
-release 1.3 layout (run s20) and on release 1.2 (run s17). Slack is at SS
+release 1.4 layout (run s22) and on release 1.3 (run s20). Slack is at SS
 for setup and FF for hold, on parasitics extracted from the routed layout.
 
-| Target | Requirement | Release 1.3 (run s20) | Release 1.2 (run s17) |
+| Target | Requirement | Release 1.4 (run s22) | Release 1.3 (run s20) |
 |---|---|---|---|
-| Core clock | 813.8 ps at SS | WNS +12.33 ps in func, +206.22 ps in shift | +10.73 ps, +222.68 ps |
-| Hold at FF | no violation | +5.00 ps | +4.38 ps |
-| Power (own goal) | at most 170 mW in the workload | 149.99 mW | 150.09 mW |
+| Core clock | 813.8 ps at SS | WNS +10.04 ps in func, +195.20 ps in shift | +12.33 ps, +206.22 ps |
+| Hold at FF | no violation | +5.02 ps | +5.00 ps |
+| Power (own goal) | at most 170 mW in the workload | 149.98 mW | 149.99 mW |
 | Throughput | 32 cycles per pixel, every return a seed | 32 | 32 |
 | Update latency | at most 10 cycles, kernel read to bank write | 10 (8 and 16 lanes) | 10 |
 | Accumulate | one cycle from registered read data | met at SS | met at SS |
-| Cells | about 51,000, by `LANES` 8 to 16 | 54,237 at 8 lanes after synthesis, 51,121 logic cells | 54,223 and 51,104 |
-| Outline | 3:2 at 52% starting utilization | 247.86 x 165.24 um die, 51.9% at the floorplan, 56.3% routed | same die, 56.3% routed |
+| Cells | about 51,000, by `LANES` 8 to 16 | 54,239 at 8 lanes after synthesis, 51,123 without buffers and ties | 54,237 and 51,121 |
+| Outline | 3:2 at 52% starting utilization | 247.86 x 165.24 um die, 51.9% at the floorplan, 56.2% routed | same die, 56.3% routed |
 | Pin sides | pixels west and east, ring north | pass | pass |
-| SLVT share | at most 35% of cells | 26.2% | 25.6% |
-| Clock insertion delay | at most 350 ps to every flop and macro pin | at most 315.2 ps to flops, 291.6 ps to the 40 gated macro pins | 313.9 ps and 291.6 ps |
-| Clock pin slew | 60 ps at TT (sign-off) | 35.4 ps, met at the tree stage | 41.4 ps |
+| SLVT share | at most 35% of cells | 26.5% | 26.2% |
+| Clock insertion delay | at most 350 ps to every flop and macro pin | at most 315.7 ps to flops, 272.1 ps to the 40 gated macro pins | 315.2 ps and 291.6 ps |
+| Clock pin slew | 60 ps at TT (sign-off) | 47.0 ps | 35.4 ps |
 | Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | same |
-| Static IR drop | under 2.5% per rail | 1.24% VDD, 1.15% VSS at 149.99 mW | 1.02%, 1.42% at 150.09 mW |
+| Static IR drop | under 2.5% per rail | 1.24% VDD, 1.32% VSS at 149.98 mW | 1.24%, 1.15% at 149.99 mW |
 | Port budgets | 330 ps in, 410 ps out, 4.5 ns ring | met in both modes | met |
 | Bus plan | agrees with the routed database | all 8 buses pass | all 8 buses |
 | Scan | full scan, clock gating | 16 chains shift in simulation; 327 register gates on `scan_en`, 40 macro gates tied shut | 16 chains |
@@ -98,7 +102,7 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
 `mutants` (the last two also run the raw ring bench and the crossing bench
 beside the locked one), the four-state reset
 simulation and its bad input, the test that the macro clock gates stay shut
-in reset and in scan shift and its bad input, then the flow through placement with its
+in reset and in scan shift and its two bad inputs, then the flow through placement with its
 constraint checks, the floorplan and scan check, each check on a damaged
 copy, and `signoff run --early` on the placed database. Other targets:
 
@@ -113,7 +117,7 @@ copy, and `signoff run --early` on the placed database. Other targets:
 | `make routed-image` | the routed layout as a small picture (build/flow/final_small.png) for a run record |
 | `make integration-figures` | the pin, clock, port, slack and power figures of the integration notes, from the final database and the sign-off report |
 | `make lanes` | the bench at 8 and 16 lanes, outside sign-off |
-| `make crossing` | the crossing bench (ring resets against a kernel write, core resets against a snapshot) at 8 and 16 lanes; `make crossing-bad` requires it to fail with the unmended handshake sink |
+| `make crossing` | the crossing bench (ring resets against a kernel write, core resets against a snapshot) at 8 and 16 lanes; `make crossing-bad` requires it to fail with the handshakes of release 1.2 |
 | `make latency` | the latency bench at 8 and 16 lanes |
 
 `scripts/power_summary.py` prints the sign-off power by class, by macro
@@ -156,7 +160,7 @@ resets, scan and power data.
 | model/ | reference model |
 | tb/ | top-level, latency, scan shift and four-state testbenches (locked), the raw ring bench, the crossing bench, the gate hold bench, the workload edge monitor |
 | sim/ | behavioural models of the three macros and the clock gate, for simulation |
-| tests/cases/ | kernel tables and their generator, fault patches of the clock gates and the handshake sink, faulty constraints, plans and fault lists for the checks' bad inputs |
+| tests/cases/ | kernel tables and their generator, fault patches of the clock gates, a bank's write valid register and the handshakes, faulty constraints, plans and fault lists for the checks' bad inputs |
 | constraints/ | SDC by mode |
 | flow/ | ORFS synthesis settings and the Tcl stages |
 | scripts/ | floorplan, flow, target, bus plan, scan, four-state and gate activity checks, crossing bench runner, power summary |
@@ -165,19 +169,17 @@ resets, scan and power data.
 
 ## Open items
 
-`signoff/pending` holds one own check, the four-state reset simulation of
-the synthesized netlist of release 1.3 (see the release paragraph). These
-known weaknesses remain:
+No item stands in `signoff/pending`, so the file is absent. These known
+weaknesses remain:
 
-- After the swaps of run s20 one hold path, from the `scan_in[0]` port to
-  the head of chain 0, stayed at -2.62 ps, and the patch stage buffered
-  it. The buffer was placed 44 um from the port pin, 19.7 um from where
-  the repair put it, in the raw ring's fence. The router needed a second
-  attempt (DRT-1231 on an untouched scan enable pin) and its own report
-  ended with 14 markers, 10 of them along that port wire, which
-  sign-off's routing check, its LVS trace and its DRC deck did not
-  confirm. Why the router reports them was not traced. Hold at FF is
-  +5.00 ps, the margin that the swap stage aims at.
+- Release 1.4's sign-off run s22 reused the stages of run s21 up to
+  detailed routing. Runs at 8 threads do not always repeat exactly (next
+  item), so a clean make of 4a6f0fc may give other figures.
+
+- The swap stage of runs s21 and s22 left a hold margin of +5.02 ps, so
+  the patch stage added no buffer. When it does, its router loads the
+  whole design (27 GB) and can stop with DRT-1231 on an untouched pin.
+  The stage then retries with that net's wires removed (run s20).
 - Runs at 8 threads do not always repeat exactly. The tree stage's
   `optimize_mirroring` flips two cells either way from one session to the
   next (trial c19), from byte-identical placed databases. In s16 one such
@@ -221,8 +223,6 @@ known weaknesses remain:
   estimated wires. A split can give a macro clock gate a driver of its own
   with a long input wire (kernel macro 1 in run c17, 345 ps), and the
   routed insertion of the macro pins is the check on it.
-- The router stops with DRT-1231 on an untouched pin when the patch stage
-  routes incrementally. The stage retries with that net's wires removed.
 - The four reset synchronizer flops with an asynchronous clear have no scan
   equivalent in ASAP7 and are not on a scan chain. The ring chains end on
   hand-over registers without reset, so a four-state run of the final
