@@ -121,8 +121,9 @@ draw.
 4 Layout
 ========
 
-The RTL change removed two flip-flops from the sinks and added one to the
-scheduler. Synthesis gave 54,239 cells (54,237 in s20). Global route ended
+The RTL change removed the taken flip-flop of each of the three sinks and
+added one to the scheduler, so the block has 12,159 flip-flops (12,161 in
+s20). Synthesis gave 54,239 cells (54,237 in s20). Global route ended
 at +5.12 ps setup and +4.97 ps hold with no overflow, and the detailed route
 with 0 markers after 1 h 3 min at a peak of 26.3 GB, partly beside a local
 CI run. The swap stage reached the margins that it aims at, and the patch
