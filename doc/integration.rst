@@ -265,6 +265,12 @@ Internal reset starts, after the pin falls          2 edges      2 edges
 Internal reset ends, after the pin rises            4 edges      4 edges
 ==================================================  ===========  ==============
 
+At power-up, ``rst_n`` must stay low until the third ``ring_clk`` edge after
+``ring_rst_n`` falls, because the ring's handshake requests are undefined
+until its internal reset has acted (specification, section 5.2). With a
+shorter core reset the core can become ready on settings that no software
+wrote. After the ring's first reset this no longer applies.
+
 The assertion of ``rst_n`` must reach the block's reset pins within one core
 period and that of ``ring_rst_n`` within 5 ns (section 4.5). In test mode
 the synchronizers are bypassed and each pin drives its domain's internal

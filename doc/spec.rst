@@ -398,6 +398,14 @@ Internal reset starts, after the pin falls          2 edges      2 edges
 Internal reset ends, after the pin rises            4 edges      4 edges
 ==================================================  ===========  ===========
 
+At power-up, ``rst_n`` must stay low until the third ``ring_clk`` edge after
+``ring_rst_n`` falls, because the ring's handshake requests are undefined
+until its internal reset has acted: that reset starts at the second edge and
+clears the requests at the third. A core reset that ends earlier can answer
+a request that no software made and apply the unreset hand-over register.
+Only power-up is affected, since after the ring's first reset every request
+is a real one.
+
 A core reset alone clears the pixel pipeline, the row and column counters,
 the ring slots' row counts and start bits, the status counters and the
 configured flag. It then runs the clear sweep (128 cycles). The kernel tables
