@@ -331,6 +331,88 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 # ------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------
+
+# No stage after global route repairs slew, and a routed net can come out
+# slower than its estimate there (run s23: raw_ret0[32] at 329.9 ps at SS,
+# against Liberty's limit of 320 ps). The driver of each net within 3% of
+# the limit takes a faster flavor, which keeps every wire, as long as hold
+# stays above what the hold rounds left.
+set slew_limit  320.0
+set slew_margin 0.97
+set hold_floor  [expr {min($hold_margin, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
+set faster      [dict create R {L SL} L {SL} SL {}]
+
+# The macros' Liberty gives their pins no slew limit, and sign-off judges
+# none, so the design-wide limit set below leaves them out.
+proc slew_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            set pin [get_pins -quiet $name]
+            if {$pin ne "" && [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+                continue
+            }
+            lappend pins $name
+        } elseif {[string match "*VIOLATED*" $line]} {
+            error "slew report line not understood: $line"
+        }
+    }
+    return $pins
+}
+
+proc slew_drivers {pins} {
+    set drivers {}
+    foreach name $pins {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {$net eq ""} {
+            continue
+        }
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {$inst ni $drivers} {
+                lappend drivers $inst
+            }
+        }
+    }
+    return $drivers
+}
+
+set_max_transition [expr {$slew_limit * $slew_margin}] [current_design]
+set near [slew_pins]
+set changed_drivers 0
+foreach inst [slew_drivers $near] {
+    if {![swappable $inst]} {
+        puts "Slew: driver [$inst getName] is not swappable"
+        continue
+    }
+    set start [flavor_of [$inst getMaster]]
+    set kept  $start
+    foreach flavor [dict get $faster $start] {
+        if {![swap $inst $flavor]} {
+            continue
+        }
+        if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_floor && [setup_ok]} {
+            set kept $flavor
+            break
+        }
+    }
+    swap $inst $kept
+    if {$kept ne $start} {
+        incr changed_drivers
+        puts "Slew: [$inst getName] from $start to $kept"
+    }
+}
+puts [format "Slew round: %d pins within %.0f%% of %.0f ps, %d drivers changed" \
+    [llength $near] [expr {100.0 * (1.0 - $slew_margin)}] $slew_limit $changed_drivers]
+set_max_transition $slew_limit [current_design]
+puts "Pins over the slew limit after the swaps: [llength [slew_pins]]"
+
+# ------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------
 
