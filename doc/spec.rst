@@ -662,7 +662,10 @@ margin of 10 ps. Hold paths are swapped up to a margin of 5 ps at FF, as
 far as setup stays above its own margin. The sign-off tool's notes on
 closing (ASAP7 blocks of 20,000 cells and more) give hold inside a block
 as 4 to 6 ps worse in flat timing of the chip than in the block alone, and
-that margin is left here for chip assembly. A hold miss that no swap can mend,
+that margin is left here for chip assembly. No stage after global route
+repairs slew, so the driver of a net whose routed slew at SS comes within
+3% of Liberty's 320 ps limit takes a faster flavor, as long as hold stays
+above what the hold swaps left. A hold miss that no swap can mend,
 because every cell on its path is already RVT, gets a hold buffer at its
 endpoint in a last routed patch. Only the nets of the new cells and of the
 cells beside them are routed again, so the other wires and their

@@ -120,6 +120,11 @@ t14    a53eb62       8       trim           +10.04   0          +5.02     0     
 s21    a53eb62 (r)   8       sign-off       +10.04   0          +5.02     0      0            9,610 / 22,531
 t15    4a6f0fc       8       trim           +10.04   0          +5.02     0      0            -
 s22    4a6f0fc (s)   8       sign-off       +10.04   0          +5.02     0      0            9,610 / 22,531
+g17    510a934       8       global route   +5.12    0          +5.88     0      -            -
+d15    510a934       8       detail route   -10.95   -46.05     -1.10     0      0            -
+t16    510a934       8       trim           +10.30   0          +3.74     0      0            -
+s23    510a934 (t)   8       sign-off       +10.30   0          +3.74     0      0            9,609 / 22,530
+t17    01c0c61 (u)   8       sign-off       +10.30   0          +3.74     0      0            9,609 / 22,530
 =====  ============  ======  =============  =======  =========  ========  =====  ===========  ===============================
 
 Each run has a record in this folder, named after the run.
@@ -200,3 +205,12 @@ the gate enable rule at 98.4 ps (runs/s21_s22_release_1_4.rst).
 (s) ``make signoff SIGNOFF_ARGS=--record THREADS=8`` in the clone of s21,
 pulled to 4a6f0fc; it redid the swap stage and every later one
 (runs/s21_s22_release_1_4.rst).
+
+(t) One uninterrupted ``make signoff SIGNOFF_ARGS=--record THREADS=8`` from a
+clean clone with an empty build folder. Sign-off failed ``electrical`` on 4
+pins of one net over the 320 ps slew limit (329.9 ps); every own check
+passed (runs/s23_release_1_4_make.rst).
+
+(u) ``make signoff SIGNOFF_ARGS=--record THREADS=8`` in a copy of the s23
+build pulled to 01c0c61, which adds the slew round to the swap stage; it
+redid the swap stage and every later one (runs/s23_release_1_4_make.rst).

@@ -7,24 +7,26 @@ returns spread over a 7 by 15 pixel window, subtracts it from the returns near
 the seed's range and marks the residues under a threshold as bloom, clearing
 their intensity. It is one flat block in ASAP7 with 24 SRAM macros, built
 from SystemVerilog RTL with ORFS synthesis and the project's own Tcl stages.
-Release 1.4, on main, is release 1.2 (each of the 40 macro clock pins
-gated by its port enable) with the reset crossings of the control
-handshakes repaired.
+Release 1.4 is release 1.2 (each of the 40 macro clock pins gated by its
+port enable) with the reset crossings of the control handshakes repaired.
+Main holds release 1.4 with a slew round added to the threshold swap
+stage.
 
-![Routed release 1.4 layout, run s21](runs/s21_routed.png)
+![Routed release 1.4 layout, run s23](runs/s23_routed.png)
 
-Release 1.4 is signed off in run s22. Run s21, one `make signoff
-THREADS=8` from a clean clone of commit a53eb62 with an empty build
-folder, built it from RTL to GDS and views. Its target report failed the
-gate enable rule by 1.6 ps. Run s22, `make signoff SIGNOFF_ARGS=--record
-THREADS=8` in the same clone pulled to 4a6f0fc, which changes only the
-threshold swap stage, redid that stage and every later one, and sign-off
-gave SIGNOFF PASS for `bsu` with 28 checks passed, the power goal of at
-most 170 mW included (149.98 mW). Every own check passed, the four-state
-reset simulation of the synthesized netlist included
-(runs/s21_s22_release_1_4.rst). The stages up to detailed routing were
-taken from s21, whose inputs 4a6f0fc does not change. One uninterrupted
-make of 4a6f0fc from a clean clone has not been run.
+Release 1.4 is not signed off. Run s23, one uninterrupted `make signoff
+SIGNOFF_ARGS=--record THREADS=8` from a clean clone of its commit 510a934
+with an empty build folder, built it from RTL to GDS and views in 9,892 s.
+Sign-off passed 27 checks, the power goal of at most 170 mW included
+(149.98 mW), and failed `electrical`: one routed net of the raw ring's
+read data reached 329.9 ps of slew at SS against the 320 ps limit. Every
+own check passed. The two slew items stand in `signoff/pending`, and
+release 1.2 (e4a4d84) is the last release signed off
+(runs/s23_release_1_4_make.rst). Commit 01c0c61 gives the driver of such
+a net a faster flavor in the swap stage. In trial t17, a make on the
+build of s23 from the swap stage on, it took the net's driver and one
+other from R to L, and sign-off gave SIGNOFF PASS with 28 checks (worst
+slew 285.0 ps). No make of it from a clean clone has run to its end.
 
 ## Releases
 
@@ -37,14 +39,14 @@ landed branch.
 | 1.1 | c239ead (ECO files in `eco/`, built and signed off in one make) | release 1.0 with marked returns leaving at zero intensity, made as an ECO on the release 1.0 layout | SIGNOFF PASS in run s13 (`bsu_eco1`, frozen table included), in the same make as s12 |
 | 1.2 | e4a4d84 | release 1.1's function, a new implementation from RTL with gated macro clocks, registered raw ring strobes and a flow without a full reroute or post-route clock splits | SIGNOFF PASS in run s17 (one make), power 150.09 mW; before it s15 (two makes) and s16 (one make, eac4dbf) |
 | 1.3 | 6aebe8d | release 1.2 with the handshake sink repaired: a request that the core has seen is kept until it is done, and the acknowledge falls only with the request, also through a core reset; laid out again from RTL | SIGNOFF PASS in run s20 (one make), power 149.99 mW; not signed off, since the four-state netlist simulation times out (pending) |
-| 1.4 | 4a6f0fc (a53eb62 laid out) | release 1.3 with the kernel request held in the scheduler across kernel reads instead of in the handshake sink, and gate enable paths in the threshold swaps; laid out again from RTL | SIGNOFF PASS in run s22 (a make on the build of s21 from trim on), power 149.98 mW, every own check passed |
+| 1.4 | 510a934 | release 1.3 with the kernel request held in the scheduler across kernel reads instead of in the handshake sink, and gate enable paths in the threshold swaps; laid out again from RTL | not signed off: run s23 (one make) failed sign-off's `electrical` check on one net's slew (329.9 ps, limit 320 ps); power 149.98 mW, every own check passed |
 
 Releases 1.0 and 1.1 build from a checkout of commit c239ead: its
 `make signoff` rebuilds release 1.0 from its frozen sources, signs it off
 as `bsu`, applies the release 1.1 ECO from `eco/` to that database and
 signs it off as `bsu_eco1`. Release 1.2 builds from a checkout of
-e4a4d84, and release 1.3 from a checkout of 6aebe8d. Main holds release
-1.4 under the level name `bsu`, with release 1.1's function folded into
+e4a4d84, release 1.3 from a checkout of 6aebe8d and release 1.4 from a
+checkout of 510a934. Main holds release 1.4 under the level name `bsu`, with release 1.1's function folded into
 `rtl/`, `model/` and `tb/`. Releases 1.3 and 1.4 were laid out again from
 RTL, not made as ECOs, so no ECO script or patch belongs to them.
 Sections 5.2 and 6.2 to 6.4 of the specification and the ordering rules of
@@ -53,13 +55,13 @@ the interface description give the handshakes' behaviour across resets.
 ## Targets and results
 
 Each target of the requirements is listed with the figure measured on the
-release 1.4 layout (run s22) and on release 1.3 (run s20). Slack is at SS
+release 1.4 layout (run s23) and on release 1.3 (run s20). Slack is at SS
 for setup and FF for hold, on parasitics extracted from the routed layout.
 
-| Target | Requirement | Release 1.4 (run s22) | Release 1.3 (run s20) |
+| Target | Requirement | Release 1.4 (run s23) | Release 1.3 (run s20) |
 |---|---|---|---|
-| Core clock | 813.8 ps at SS | WNS +10.04 ps in func, +195.20 ps in shift | +12.33 ps, +206.22 ps |
-| Hold at FF | no violation | +5.02 ps | +5.00 ps |
+| Core clock | 813.8 ps at SS | WNS +10.30 ps in func, +202.47 ps in shift | +12.33 ps, +206.22 ps |
+| Hold at FF | no violation | +3.74 ps | +5.00 ps |
 | Power (own goal) | at most 170 mW in the workload | 149.98 mW | 149.99 mW |
 | Throughput | 32 cycles per pixel, every return a seed | 32 | 32 |
 | Update latency | at most 10 cycles, kernel read to bank write | 10 (8 and 16 lanes) | 10 |
@@ -68,8 +70,9 @@ for setup and FF for hold, on parasitics extracted from the routed layout.
 | Outline | 3:2 at 52% starting utilization | 247.86 x 165.24 um die, 51.9% at the floorplan, 56.2% routed | same die, 56.3% routed |
 | Pin sides | pixels west and east, ring north | pass | pass |
 | SLVT share | at most 35% of cells | 26.5% | 26.2% |
-| Clock insertion delay | at most 350 ps to every flop and macro pin | at most 315.7 ps to flops, 272.1 ps to the 40 gated macro pins | 315.2 ps and 291.6 ps |
-| Clock pin slew | 60 ps at TT (sign-off) | 47.0 ps | 35.4 ps |
+| Clock insertion delay | at most 350 ps to every flop and macro pin | at most 316.5 ps to flops, 272.3 ps to the 40 gated macro pins | 315.2 ps and 291.6 ps |
+| Clock pin slew | 60 ps at TT (sign-off) | 47.8 ps | 35.4 ps |
+| Data slew | Liberty's 320 ps at SS (sign-off) | **fail**: 4 pins of one net at 329.9 ps | met |
 | Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | same |
 | Static IR drop | under 2.5% per rail | 1.24% VDD, 1.32% VSS at 149.98 mW | 1.24%, 1.15% at 149.99 mW |
 | Port budgets | 330 ps in, 410 ps out, 4.5 ns ring | met in both modes | met |
@@ -126,8 +129,9 @@ for one or more sign-off output folders side by side.
 
 Each flow stage is redone when the content of its inputs changes.
 `build/` is meant to be a link to a folder outside the checkout, so that a
-clean checkout starts empty. The flow runs at 8 threads, which makes a run
-repeat exactly.
+clean checkout starts empty. The flow runs at 8 threads. At a fixed
+thread count the stages repeat exactly up to the tree stage, whose
+mirroring step does not (open items).
 
 ## Hand-off views
 
@@ -169,25 +173,28 @@ resets, scan and power data.
 
 ## Open items
 
-No item stands in `signoff/pending`, so the file is absent. These known
-weaknesses remain:
+`signoff/pending` holds the two slew items of run s23 (sign-off's
+`electrical` check at SS in both modes). These known weaknesses remain:
 
-- Release 1.4's sign-off run s22 reused the stages of run s21 up to
-  detailed routing. Runs at 8 threads do not always repeat exactly (next
-  item), so a clean make of 4a6f0fc may give other figures.
-
-- The swap stage of runs s21 and s22 left a hold margin of +5.02 ps, so
-  the patch stage added no buffer. When it does, its router loads the
-  whole design (27 GB) and can stop with DRT-1231 on an untouched pin.
-  The stage then retries with that net's wires removed (run s20).
+- The slew round of the swap stage (01c0c61) has run only on the routed
+  database of s23 (trial t17), not in a make from a clean clone.
+- The integration notes and the bus plan datasheet give the figures of
+  run s22, whose layout passed sign-off on the build of s21. They have not
+  been written again from s23 or t17, whose layout differs from the tree
+  stage on.
 - Runs at 8 threads do not always repeat exactly. The tree stage's
-  `optimize_mirroring` flips two cells either way from one session to the
-  next (trial c19), from byte-identical placed databases. In s16 one such
-  flip changed global route and every later figure (+14.02 ps setup and
-  +0.03 ps hold, against +10.73 and +0.24 ps in s15). Without the call the
-  stage repeated exactly (trial c20), but run s18 then failed sign-off's
-  slew limit on one prediction gather pin by 1.7 ps, since no stage after
-  global route repairs slew. The call is back in the flow.
+  `optimize_mirroring` flips cells either way from one session to the
+  next (trial c19), from byte-identical placed databases. Run s23's tree
+  stage differed from that of s21 in this way, and every later figure
+  with it. Without the call the stage repeated exactly (trial c20), but
+  run s18 then failed sign-off's slew limit on one pin. The call is in
+  the flow, and the slew round of the swap stage now meets such a miss.
+- The swap stage of s23 left hold at +3.74 ps at FF, under the 5 ps that
+  section 7.3 of the specification keeps for chip assembly (bank 2's write
+  data into its macro, which no flavor change raised). The patch stage
+  adds a buffer only for a miss. When it does, its router loads the whole
+  design (27 GB) and can stop with DRT-1231 on an untouched pin. The stage
+  then retries with that net's wires removed (run s20).
 - Sign-off simulates its mutants without assertions, so the edge counts in
   the macro wrappers cannot catch a mutant. Two mutants of the control draw
   survive, and each changes only a macro clock pin:
