@@ -188,7 +188,8 @@ resets, scan and power data.
   stage differed from that of s21 in this way, and every later figure
   with it. Without the call the stage repeated exactly (trial c20), but
   run s18 then failed sign-off's slew limit on one pin. The call is in
-  the flow, and the slew round of the swap stage now meets such a miss.
+  the flow. The slew round of the swap stage mends such a miss where a
+  faster flavor of the net's driver is enough, as in trial t17.
 - The swap stage of s23 left hold at +3.74 ps at FF, under the 5 ps that
   section 7.3 of the specification keeps for chip assembly (bank 2's write
   data into its macro, which no flavor change raised). The patch stage
