@@ -125,6 +125,10 @@ d15    510a934       8       detail route   -10.95   -46.05     -1.10     0     
 t16    510a934       8       trim           +10.30   0          +3.74     0      0            -
 s23    510a934 (t)   8       sign-off       +10.30   0          +3.74     0      0            9,609 / 22,530
 t17    01c0c61 (u)   8       sign-off       +10.30   0          +3.74     0      0            9,609 / 22,530
+g18    01c0c61       8       global route   +5.12    0          +4.97     0      -            -
+d16    01c0c61       8       detail route   -9.15    -19.54     -0.50     0      0            -
+t18    01c0c61       8       trim           +10.04   0          +5.02     0      0            -
+s24    01c0c61 (v)   8       sign-off       +10.04   0          +5.02     0      0            9,610 / 22,531
 =====  ============  ======  =============  =======  =========  ========  =====  ===========  ===============================
 
 Each run has a record in this folder, named after the run.
@@ -214,3 +218,7 @@ passed (runs/s23_release_1_4_make.rst).
 (u) ``make signoff SIGNOFF_ARGS=--record THREADS=8`` in a copy of the s23
 build pulled to 01c0c61, which adds the slew round to the swap stage; it
 redid the swap stage and every later one (runs/s23_release_1_4_make.rst).
+
+(v) One uninterrupted ``make signoff SIGNOFF_ARGS=--record THREADS=8`` from a
+clean clone with an empty build folder. Its tree stage's database is
+byte-identical to that of s21 (runs/s23_release_1_4_make.rst).

@@ -2,9 +2,9 @@
 .. s23_release_1_4_make.rst : release 1.4 made from a clean clone
 .. ------------------------------------------------------------------
 
-====================================================
-s23 and t17 Release 1.4, one make from a clean clone
-====================================================
+=====================================================
+s23, t17 and s24 Release 1.4, made from a clean clone
+=====================================================
 
 1 Summary
 =========
@@ -14,7 +14,9 @@ THREADS=8`` in a fresh clone of commit 510a934 with an empty build folder
 and an empty HOME. Commit 510a934 builds exactly what 4a6f0fc built (it
 adds the power-up order of the resets to the documents). Sign-off failed
 one check, ``electrical``, on the slew of one routed net, and every own
-check passed. Release 1.4 is therefore not signed off.
+check passed. The swap stage now has a slew round (01c0c61), tried on the
+s23 build in trial t17. Run s24, the same make of 01c0c61 from a clean
+clone, gave SIGNOFF PASS with every own check, and signs release 1.4 off.
 
 =====  =======  ===============================  ================  =============================
 Run    Commit   What changed                     Exit, time        Verdict
@@ -25,6 +27,8 @@ s23    510a934  none to the build (documents)    2, 9,892 s        SIGNOFF FAIL,
 t17    01c0c61  slew round in the swap stage,    0, 3,823 s        SIGNOFF PASS, 28 checks;
                 on the s23 build from the swap                     every own check passes
                 stage on
+s24    01c0c61  one make from a clean clone      0, 11,094 s       SIGNOFF PASS, 28 checks;
+                                                                   every own check passes
 =====  =======  ===============================  ================  =============================
 
 .. code-block:: text
@@ -33,6 +37,7 @@ t17    01c0c61  slew round in the swap stage,    0, 3,823 s        SIGNOFF PASS,
    s23:         fail slew/func/SS: 4 pins over; worst u_correct._1292_/A 0.3299 ns (at most 0.32), u_correct._1311_/B 0.3299 ns (at most 0.32)
    s23:         fail slew/shift/SS: 4 pins over; worst u_correct._1292_/A 0.3299 ns (at most 0.32), u_correct._1311_/B 0.3299 ns (at most 0.32)
    s23: SIGNOFF FAIL bsu (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   s24: SIGNOFF PASS bsu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
 2 Cause
 =======
@@ -153,5 +158,36 @@ on the synthesized netlist, the latency bench at 8 and 16 lanes (10
 cycles), and the crossing bench at 8 and 16 lanes with the handshakes of
 release 1.2 as its bad input.
 
-Not run here: sign-off with ``--release``, and a make of 01c0c61 from a
-clean clone to its end.
+Not run here: sign-off with ``--release``.
+
+7 Run s24
+=========
+
+Run s24 is one uninterrupted ``make signoff SIGNOFF_ARGS=--record
+THREADS=8`` in a fresh clone of 01c0c61 with an empty build folder and an
+empty HOME. It exited 0 after 11,094 s. Its tree stage's database is
+byte-identical to that of s21, so its layout follows s21 up to detailed
+routing: global route ended at +5.12 ps setup and +4.97 ps hold with no
+overflow, and the detailed route with 0 markers after 68 min at a peak
+of 26.2 GB. The swap stage took 109 cells to SL and 79 to R, as in s22.
+Its slew round took one driver from R to L (``u_raw._1815_``), and no pin
+was over the limit after it. Sign-off gave SIGNOFF PASS with 28 checks,
+and every own check passed with its bad inputs.
+
+==================================  ==============  ==============
+Figure                              s23             s24
+==================================  ==============  ==============
+Setup at SS, func                   +10.30 ps       +10.04 ps
+Hold at FF, func and shift          +3.74 ps        +5.02 ps
+Setup at SS, shift                  +202.47 ps      +195.20 ps
+Worst data slew at SS               329.9 ps        304.5 ps
+Power                               149.98 mW       149.98 mW
+Hold buffers                        1,510           1,516
+Insertion, flops / macro pins       316.5 / 272.3   315.7 / 272.1
+Gate enable setup slack, worst      187.0 ps        189.8 ps
+Clock pin slew at TT                47.8 ps         47.0 ps
+Worst IR drop, VDD / VSS            1.24 / 1.32%    1.24 / 1.32%
+SLVT share                          26.5%           26.5%
+Cell area                           9,609 um2       9,610 um2
+Wire length                         524,420 um      524,485 um
+==================================  ==============  ==============
