@@ -3,7 +3,7 @@
 .. ------------------------------------------------------------------
 
 .. Written by scripts/bus_plan_doc.tcl (make bus-plan-doc) from the
-.. bus plan report of run s22. Do not edit by hand.
+.. bus plan report of run s24. Do not edit by hand.
 
 ==================
 BSU Bus Plan
@@ -14,7 +14,7 @@ BSU Bus Plan
 
 Every bus wider than 32 bits is planned in the specification (section 8),
 with its end points, its stations and its layers. The figures below are
-read from the routed database of run s22 by the bus plan report
+read from the routed database of run s24 by the bus plan report
 (``make bus-plan``). Each bus is traced in the netlist from its sources
 through its stations to its sinks. Bits and stations are given as planned
 and as found. Wire pieces shorter than 2 um are pin access and are left out

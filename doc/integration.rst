@@ -16,12 +16,12 @@ registers are given in the specification (Lusaka-BSU Retroreflector Bloom
 Suppressor) and the interface description (BSU Interface).
 
 The views are built by the flow from the routed database. Release 1.4
-(run s22) has the pin names, pin sides and outline of releases 1.0 to 1.3,
+(run s24) has the pin names, pin sides and outline of releases 1.0 to 1.3,
 with gated macro clocks (specification, section 7.5). The pin script
 places some pins by the placed logic, so pins of the east and south edges
 lie elsewhere along their edge than in release 1.3 (run s20), and the LEF
 of release 1.4 is the one to use. The figures of this datasheet were read
-from the final database and the sign-off report of run s22 by
+from the final database and the sign-off report of run s24 by
 ``make integration-figures``.
 
 1.1 Views
@@ -59,7 +59,7 @@ and the core is inset by 1.08 um on every side. The block is placed
 unrotated, so that the pixel input pins face the peak detector.
 
 The signal pins are listed below by edge, with their span along the edge in
-um from the south-west corner (run s22). Exact positions are in ``bsu.lef``
+um from the south-west corner (run s24). Exact positions are in ``bsu.lef``
 and ``final.def``.
 
 =====  =======================================================  =====  ================
@@ -126,7 +126,7 @@ scan chains 14-15   ``scan_out[15:14]``     ring_clk  out  4,500       0
 4.2 Mean clock arrival
 ----------------------
 
-The mean arrival of each clock at its registers in run s22 is listed below,
+The mean arrival of each clock at its registers in run s24 is listed below,
 midway between the early and late arrival of each register's clock pin.
 
 ==========  ==========  ==========  ==========
@@ -139,7 +139,7 @@ ring_clk    153.6       115.9       96.8
 In the SDC files an input delay is the budget plus the mean arrival, and an
 output delay is the budget less the mean arrival. Maximum delays use the SS
 mean, since setup is signed off at SS, and minimum delays the FF mean, since
-hold is signed off at FF. The resulting figures of run s22, the same in both
+hold is signed off at FF. The resulting figures of run s24, the same in both
 modes, are listed below. For a check at another corner they must be formed
 again from that corner's mean.
 
@@ -161,7 +161,7 @@ Ports                Max (ps)    Min (ps)
 
 The neighbouring blocks balance their port registers against the mean
 arrival of section 4.2. The spread of the BSU's own port registers around
-it, midway between early and late arrival, is listed below for run s22.
+it, midway between early and late arrival, is listed below for run s24.
 
 ===================  =========  ======================  ======================
 Interface            Registers  SS min-max (ps)         FF min-max (ps)
@@ -191,7 +191,7 @@ path.
 4.4 Slack at the ports
 ----------------------
 
-The worst slack of each interface in run s22 is listed below, from the
+The worst slack of each interface in run s24 is listed below, from the
 sign-off constraints and from the hand-off SDC files, each timed on
 ``final.v`` and ``final.spef`` one corner at a time. Setup is at SS and
 hold at FF, in functional mode.
@@ -320,7 +320,7 @@ off, so shifting never changes a table or a prediction. Only the func and
 shift modes are timed.
 
 Chains 0 to 13 run on ``clk`` and chains 14 and 15 on ``ring_clk``
-(specification, section 5.4). The chains of run s22 are listed below as
+(specification, section 5.4). The chains of run s24 are listed below as
 traced and shifted in the scan shift simulation of its final netlist. An
 inverting chain delivers the complement of the bit shifted in.
 
@@ -333,12 +333,12 @@ Chains               Clock       Length        Parity
 14, 15               ring_clk    606           true
 ===================  ==========  ============  ===========
 
-A full load of run s22 takes 782 shift cycles, 7.8 us at 100 MHz.
+A full load of run s24 takes 782 shift cycles, 7.8 us at 100 MHz.
 
 7 Power
 =======
 
-The supply pins are straps on the two top layers, listed below for run s22.
+The supply pins are straps on the two top layers, listed below for run s24.
 Both nets alternate on each layer, 3.2 um apart.
 
 =====  =====  ==========  ======  ==========  ==========  ==============
@@ -366,7 +366,7 @@ VDD    8.70 mV, 1.24%  50%             2.5%
 VSS    9.23 mV, 1.32%  53%             2.5%
 =====  ==============  ==============  ==============
 
-The drops of run s22 (release 1.4) are at 0.7 V and 149.98 mW, the
+The drops of run s24 (release 1.4) are at 0.7 V and 149.98 mW, the
 workload's power with 3 mW added for each prediction bank, 2 mW for each
 kernel macro and 1 mW for each raw ring macro. Of that power, 118.29 mW is
 drawn by the macros, 58.29 mW of it by their Liberty models, and most of

@@ -191,3 +191,18 @@ SLVT share                          26.5%           26.5%
 Cell area                           9,609 um2       9,610 um2
 Wire length                         524,420 um      524,485 um
 ==================================  ==============  ==============
+
+8 Datasheets from s24
+=====================
+
+The integration notes and the bus plan datasheet were read again from the
+final database and the sign-off report of s24, in its build folder, with
+``make bus-plan THREADS=4``, ``make bus-plan-doc BUS_RUN=s24`` and ``make
+integration-figures THREADS=4``. The bus plan check passed on all eight
+buses, and its table is byte-identical to the one that s24's own checks
+wrote. Every figure of both documents equals the one that they gave for
+s22: pins, mean clock arrival, port delays, port register spread, port
+slack, scan chains, supply straps, IR drop and power. The slew round's one
+swap (``u_raw._1815_``) drives ``raw_ret0[30]`` of the raw read bus, whose
+worst slack stayed at 45.6 ps. Only the run named in the two documents
+changed.

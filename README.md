@@ -171,9 +171,6 @@ resets, scan and power data.
 No item stands in `signoff/pending`, so the file is absent. These known
 weaknesses remain:
 
-- The integration notes and the bus plan datasheet give the figures of
-  run s22, whose layout passed sign-off on the build of s21. They have not
-  been written again from s24.
 - Runs at 8 threads do not always repeat exactly. The tree stage's
   `optimize_mirroring` flips cells either way from one session to the
   next (trial c19), from byte-identical placed databases. Run s23's tree
